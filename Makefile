@@ -15,7 +15,7 @@ platform: build/platform/asap7/.built
 
 build/platform/asap7.key: FORCE
 	@STAGE_SETTINGS="$(KIT) $$(cd $(KIT) && find . \( -type f -o -type l \) -printf '%p %s\n' | sort | sha256sum)" \
-	    scripts/stage_key.sh $@ scripts/setup_platform.sh
+	    scripts/stage_key.sh $@ scripts/setup_platform.sh scripts/strip_liberty_power.py
 
 build/platform/asap7/.built: build/platform/asap7.key
 	scripts/setup_platform.sh build/platform/asap7
@@ -46,8 +46,14 @@ ci-band: check-64x256-selftest
 
 include flow/tsa_top/top.mk
 include scripts/check_floorplan.mk
+include scripts/signoff.mk
 
 # everything that CI runs; its steps and logs are in build/ci
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# supply bumps of the top as sign-off power sources, from its power grid
+.PHONY: power-sources
+power-sources: top-pdn
+	ODB=build/tsa_top/pdn.odb OUT=signoff/tsa_top_bumps.toml openroad -no_init -no_splash -exit scripts/bump_sources.tcl

@@ -47,6 +47,13 @@ set_layer_rc -layer M8 -resistance 8.4E-03
 set_layer_rc -layer M9 -resistance 8.9E-03
 RC
 
+# SRAM power for the drop analysis is the specification's fixed figure per macro, so sign-off
+# reads copies of the SRAM views without their own power tables and adds that figure once
+mkdir -p "$output_dir/signoff"
+for macro in fakeram7_128x64 fakeram7_256x32; do
+    python3 "$(dirname "$0")/strip_liberty_power.py" "$source_dir/lib/NLDM/$macro.lib" "$output_dir/signoff/$macro.lib"
+done
+
 # only the remaining shapes may stream without a layout
 remaining=$(cd "$output_dir/lef" && ls fakeram*.lef | sed 's/\.lef$//' | paste -sd' ')
 sed "s|^export GDS_ALLOW_EMPTY ?= fakeram\.\*$|export GDS_ALLOW_EMPTY ?= $remaining|" \

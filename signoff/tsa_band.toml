@@ -1,13 +1,20 @@
 include = "signoff/tsa_band.limits.toml"
 design = "designs/tsa_band.json"
 
+[files]
+synth = "build/tsa_band/synth.v"
+odb = "build/tsa_band/final.odb"
+gds = "build/tsa_band/final.gds"
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
+lib = "build/platform/asap7/signoff/fakeram7_128x64.lib"
 
 [[macro]]
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
+lib = "build/platform/asap7/signoff/fakeram7_256x32.lib"
 
 [[mode]]
 name = "func"

@@ -1,17 +1,25 @@
-include = "signoff/tsa_top.limits.toml"
+include = ["signoff/tsa_top.limits.toml", "signoff/tsa_top_bumps.toml"]
 design = "designs/tsa_top.json"
+
+[files]
+synth = "build/tsa_top/synth.v"
+odb = "build/tsa_top/final.odb"
+gds = "build/tsa_top/final.gds"
 
 [[macro]]
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
+lib = "build/platform/asap7/signoff/fakeram7_128x64.lib"
 
 [[macro]]
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
+lib = "build/platform/asap7/signoff/fakeram7_256x32.lib"
 
 [[macro]]
 name = "tsa_band"
 lef = "build/tsa_top/abstract/tsa_band.lef"
+gds = "build/tsa_band/final.gds"
 lib = { slow = "build/tsa_top/abstract/tsa_band_slow.lib", typical = "build/tsa_top/abstract/tsa_band_typical.lib", fast = "build/tsa_top/abstract/tsa_band_fast.lib" }
 
 [[mode]]
