@@ -4,6 +4,7 @@
     "rtl/tsa_sram_128x64.sv",
     "rtl/tsa_sram_256x32.sv",
     "rtl/tsa_clock_gate.sv",
+    "rtl/tsa_band_angle_pkg.sv",
     "rtl/tsa_band_buffer.sv",
     "rtl/tsa_band_config.sv",
     "rtl/tsa_band_detector.sv",
@@ -43,17 +44,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=reset_mid",
+      "+test=reset_mid,reset_edge",
       "+test=reset_idle",
       "+test=pairs_max",
       "+test=replies",
       "+test=settings",
-      "+test=delay_switch",
+      "+test=delay_switch,delay_one_settings",
       "+test=spacing",
-      "+test=gain_sat",
+      "+test=gain_sat,wrap_track",
       "+test=unloaded",
-      "+test=errors",
-      "+test=wrap"
+      "+test=errors,restart",
+      "+test=wrap,phase_origin"
     ],
     "instance": "dut.u_band0"
   },

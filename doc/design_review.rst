@@ -14,8 +14,9 @@ Findings
 
 A covering test in lower case is a testbench run, selected as in
 +test=pairs_max. Every run passes on the RTL, and CI repeats them at each
-landing. The four-state reset simulation is not written yet. R10 and R11
-wait for routed layouts, and R12 is checked on the placed top.
+landing. The four-state reset simulation is the project's own check
+(make check-reset-x). R10 and R11 are judged on the routed layouts, and
+R12 on the placed and on the routed top.
 
 .. list-table::
    :header-rows: 1
@@ -35,11 +36,11 @@ wait for routed layouts, and R12 is checked on the placed top.
        misses block n+2.
      - medium
      - At most 16 pairs per polarization and loop timing recomputed. As
-       built, the detector computes every pair in the cycle it completes
-       (eight products), so there is no backlog: the sum is complete at
-       edge 144 and the loop output at edge 152 for any pair setting. A
-       queue taking one pair per cycle would need about 44 entries when the
-       setting changes between blocks.
+       built, the detector keeps each pair's bins in a 16-entry store and
+       takes one pair per cycle from 10 cycles after the slot's first word,
+       so pairs of two blocks never meet. The sums are taken at edge 153
+       and the loop output is written at edge 173 for any pair setting,
+       28 cycles ahead of block n+2.
      - pairs_max
      - passes
    * - R2
@@ -164,3 +165,70 @@ These cases were walked through the plan and found to close:
 - M6 track use over the splitter column, and the pin counts of both levels
 - scan shift at 200 MHz over eight chains, and entering and leaving scan
   shift
+
+Second review
+-------------
+
+A second review of the plan worked five more cases through it. Each case
+that held for the plan has a directed test, chained into one of the
+testbench runs (for example +test=gain_sat,wrap_track).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 14 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - A wrap of D moves the rotation by one sample while the signal stays,
+       so every pair product turns by 2 pi s / 512. The loop then pulls D
+       back across the wrap and flags skips and stuffs again and again
+       (40 of each where one was due, in the test before the fix). A model
+       written from the same rule agrees with the RTL.
+     - high
+     - A wrap count w travels with D, and the loop turns the complex pair
+       sum back by 2 pi s w / 512 before the filter. The detector gives
+       the real part of the pair sum as well.
+     - wrap_track
+     - fixed
+   * - S2
+     - A ramp counted from bin 0 turns the band centre by pi d, so the
+       carrier jumps at every wrap.
+     - high
+     - None needed. The phase is counted from the band centre (k - 64) in
+       the specification, the RTL and the model.
+     - phase_origin
+     - already handled
+   * - S3
+     - If a block that is cut short counted for the bank choice, the next
+       block would be written into the bank still being read.
+     - high
+     - None needed. The write bank changes only on a block's 64th word,
+       and an assertion checks that a bank is never written while it is
+       read.
+     - restart
+     - already handled
+   * - S4
+     - The synchronizer asserts its output asynchronously into synchronous
+       resets and clock gate enables, so a fall of rst_n near an edge can
+       make outputs metastable or cut a gated clock pulse short.
+     - high
+     - Two plain stages after the asynchronously cleared pair, so that the
+       reset asserts and releases just after an edge. The first accepted
+       word after release moves from edge E+2 to E+4.
+     - reset_edge, reset_mid
+     - fixed
+   * - S5
+     - At a coarse delay of one block, a setting written in the gap after
+       block n reaches block n, which is read out after the write, while
+       the specification named block n+1.
+     - medium
+     - The specification and the model state the rule of the RTL: a
+       setting applies from the first block read out of the band buffer
+       after the write reaches the band.
+     - delay_one_settings
+     - fixed in the specification

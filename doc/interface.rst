@@ -114,13 +114,22 @@ Bin input
 A block is 512 bins per polarization, carried by 64 consecutive cycles with
 bin_valid high. The first of them has bin_sob high. Word w (0 to 63) holds
 bins 8w to 8w+7. Band b owns bins 128b to 128b+127, that is words 16b to
-16b+15. Blocks must start at least 68 cycles apart.
+16b+15.
 
 A block is accepted when its 64 words arrive without a gap. A block that is
 cut short, by a cycle with bin_valid low or by a new bin_sob before its 64th
 word, is dropped and counted in the top register DROPPED_BLOCKS. In the
 second case the new bin_sob starts a new block. A word with bin_valid high
 and bin_sob low outside a block is discarded without a count.
+
+An accepted block must start at least 68 cycles after the start of the
+accepted block before it. A dropped block places no limit on the block
+after it, which may start in any later cycle, including the cycle that cuts
+the dropped block short. Each accepted block is written to the block buffer
+bank that the accepted block before it did not use. A dropped block does
+not change the bank, so the block that follows it overwrites it there and
+never reaches the bank from which the block before is still being read. A
+dropped block therefore has no effect on the output other than its count.
 
 Band output
 -----------
@@ -170,12 +179,11 @@ in which all three of these hold:
    still on their way.
 
 A request is executed at most once per cycle. Writes to a band register, to
-a band table or to a top register are executed this way, so a write takes
-effect from the first block that starts on bin_* after the write, for every
-setting that is loaded at a block start (see Settings). Because each
+a band table or to a top register are executed this way. Because each
 execution waits for an idle feed cycle, a write given in the gap after
 block n always reaches the band before block n+1 is fed, as long as the
-host sends no more words in a gap than the gap has cycles.
+host sends no more words in a gap than the gap has cycles. Which block
+first uses a band setting is given in Settings.
 
 Reads return a reply through an eight-entry reply queue, in request order.
 A reply leaves on band 0 in a cycle in which band 0 has no output word:
@@ -300,7 +308,8 @@ Band registers (targets 0 to 3)
      - ERROR
      - read
      - 0
-     - detector sum e of the last block that updated the loop
+     - loop error e_w (see Loop filter) of the last block that updated the
+       loop
    * - 0x114
      - POWER
      - read
@@ -319,9 +328,10 @@ it.
 Settings
 --------
 
-The band keeps the written value of each setting and loads a shadow copy of
-it when a block start reaches the unit that uses it. A block therefore never
-uses a mix of old and new settings.
+The band keeps the written value of each setting, and each unit that uses
+a setting loads a shadow copy of it when the start of a block slot (see
+Band buffer) reaches the unit. A slot therefore never uses a mix of old and
+new settings.
 
 .. list-table::
    :header-rows: 1
@@ -329,18 +339,38 @@ uses a mix of old and new settings.
    * - Setting
      - Loaded at
    * - coarse_delay
-     - the block start at the partition input
+     - the slot start at the partition input
    * - GAIN
-     - the block start at the gain stage
+     - the slot start at the gain stage
    * - SKEW_X, SKEW_Y
-     - the block start at the phase generator
+     - the slot start at the phase generator
    * - DETECTOR
-     - the block start at the detector
+     - the slot start at the detector
    * - loop_enable, error_invert, LOOP_GAIN, POWER_THRESHOLD
-     - the block start at the detector; used by that block's loop update
+     - the slot start at the detector; used by the slot's loop update
 
-A setting written in the gap after block n is therefore used from block n+1
-on (the first block that starts on bin_* after the write).
+Every unit loads its copy while the slot's block is being fed, and no band
+write is executed then, so all units of a slot use the values written
+before the slot started. The block that a slot reads out of the band
+buffer is processed with the settings of that slot. A setting therefore
+applies from the first block read out of the band buffer after the write
+reaches the band. For a write given in the gap after block n this is the
+block that leaves in slot n+1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - coarse_delay of slot n+1
+     - Block that leaves in slot n+1
+   * - 0
+     - block n+1
+   * - 1
+     - block n, which was held in the band buffer when the write arrived
+
+A change of coarse_delay written in the same gap also applies from slot
+n+1. From 0 to 1, slot n+1 is empty and block n+1 leaves in slot n+2 with
+the new settings. From 1 to 0, block n is dropped and block n+1 leaves in
+slot n+1 with the new settings.
 
 Band buffer
 -----------
@@ -364,7 +394,8 @@ slot always emits its own block.
 So a change of delay from 0 to 1 gives one empty slot, and a change from 1
 to 0 drops the held block. No block leaves twice, and no block from before
 a reset leaves after it. With delay 1 the block written in slot m-1 leaves
-in slot m, paced by the arrival of slot m.
+in slot m, paced by the arrival of slot m, and is processed with the
+settings of slot m.
 
 Datapath
 --------
@@ -379,9 +410,13 @@ band-local bin k is
 
 ``acc = (tau_p * (k - 64)) mod 2^25``, ``phase = acc >> 15`` (10 bits).
 
+The ramp is zero at the band centre (k = 64), so bin 64 keeps its phase
+whatever the delay and skew. A change of D by one sample (65536), as at a
+wrap, turns bin k by 2 pi (k - 64) / 512.
+
 Coefficient. ``q = phase[9:8]``, ``a = phase[7:0]``. With table entry a
 holding c in [31:16] and s in [15:0], and CW the coefficient width
-(COEF_WIDTH, 12 as built), take ``c' = c >>> (16 - CW)`` and
+(COEF_WIDTH, 10 as built), take ``c' = c >>> (16 - CW)`` and
 ``s' = s >>> (16 - CW)``. The coefficient (C, S) is (c', s') for q = 0,
 (-s', c') for q = 1, (-c', -s') for q = 2 and (s', -c') for q = 3.
 
@@ -398,43 +433,73 @@ Detector and block power
 
 Both use the rotated bins of the block slot, with the slot's DETECTOR
 setting. For pair i (0 to n-1) the lower bin is L = f + i and the upper bin
-is U = f + s + i. A pair whose U is above 127 is left out. The error is
+is U = f + s + i. A pair whose U is above 127 is left out. The error e and
+the real part r of the pair sum are
 
 ``e = sum over p in {X, Y} and pairs i of (Q_p[L] * I_p[U] - I_p[L] * Q_p[U])``
 
-as a 32-bit signed value. The block power is
+``r = sum over p in {X, Y} and pairs i of (I_p[L] * I_p[U] + Q_p[L] * Q_p[U])``
+
+so that r + j e is the sum of L times the conjugate of U. Both are exact
+signed values of at most 2^28 in magnitude. The block power is
 
 ``P = sum over p in {X, Y} and k = 0..127 of (I_p[k]^2 + Q_p[k]^2)``
 
-as a 32-bit unsigned value. An empty slot has P = 0 and no e.
+as a 32-bit unsigned value. An empty slot has P = 0 and no e or r.
 
 Loop filter
 -----------
 
-The loop runs one update per block slot, after the slot's detector sum.
-With the slot's loop settings:
+The loop runs one update per block slot, after the slot's detector sums.
+Besides the integrator and D it keeps a wrap count w (0 to 511), the number
+of skips less the number of stuffs, modulo 512. With the slot's loop
+settings:
 
-- If loop_enable is 0, the integrator and D are set to zero and no wrap is
-  flagged.
+- If loop_enable is 0, the integrator, D and w are set to zero and no wrap
+  is flagged.
 - Otherwise, if the slot is empty or ``P < POWER_THRESHOLD``, the loop holds:
-  the integrator and D keep their values and no wrap is flagged.
-- Otherwise, with ``e`` negated when error_invert is 1:
+  the integrator, D and w keep their values and no wrap is flagged.
+- Otherwise, with the loop error e_w given below:
 
-  ``integrator = sat24(integrator + (e >>> ki))``
+  ``integrator = sat24(integrator + (e_w >>> ki))``
 
-  ``v = clamp(e >>> kp + integrator, -65535, 65535)`` (the new integrator)
+  ``v = clamp((e_w >>> kp) + integrator, -65535, 65535)`` (the new
+  integrator)
 
-  ``D = D + v``. If D is then above 65535, 65536 is subtracted and a skip is
-  flagged. If D is below -65536, 65536 is added and a stuff is flagged.
+  ``D = D + v``. If D is then above 65535, 65536 is subtracted, w is
+  incremented and a skip is flagged. If D is below -65536, 65536 is added,
+  w is decremented and a stuff is flagged.
 
 ``sat24`` limits to -2^23 to 2^23-1. D is in units of 2^-16 sample and
-stays within one sample of zero.
+stays within one sample of zero. A sample is one sample period of the
+block's 512-point time-domain signal, the step by which a skip or stuff
+moves the signal downstream.
 
-The result of the update of slot m, D(m) with its skip or stuff flag, is
-used by slot m+2 (the second slot after it, in the band's own count, at any
-block spacing). A skip or stuff flag is raised with bandN_sob of slot m+2.
-If slot m+2 is empty, the flag is raised with the next block that leaves
-the band instead, and a skip and a stuff that meet there are both raised.
+Loop error. Slot m is rotated with D(m-2). A wrap moves the rotation of the
+slots after it by one sample, which the skip or stuff makes up downstream,
+and turns every pair product by 2 pi s / 512, where s is the pair spacing.
+The loop error turns the pair sum back by the wrap count w(m-2) that goes
+with D(m-2) (zero when there is none), so that the loop tracks the delay as
+if D had not wrapped. With e and r negated when error_invert is 1 and
+
+``n = (s * w(m-2)) mod 512``, ``q = n[8:7]``, ``a = n[6:0]``,
+
+``c = T(128 - a)``, ``t = T(a)``, with
+``T(a) = floor(1024 * sin(2 pi a / 512) + 0.5)`` for a = 0 to 128,
+
+the rotation (C, S) is (c, t) for q = 0, (-t, c) for q = 1, (-c, -t) for
+q = 2 and (t, -c) for q = 3, and
+
+``e_w = (e * C - r * S) >>> 10``
+
+With w(m-2) = 0, e_w is e, or -e when error_invert is 1.
+
+The result of the update of slot m, D(m) with w(m) and its skip or stuff
+flag, is used by slot m+2 (the second slot after it, in the band's own
+count, at any block spacing). A skip or stuff flag is raised with bandN_sob
+of slot m+2. If slot m+2 is empty, the flag is raised with the next block
+that leaves the band instead, and a skip and a stuff that meet there are
+both raised.
 
 The figure ``loop_blocks`` (blocks from the block whose error is measured
 to the first block rotated with the result) is therefore 2.
@@ -446,27 +511,37 @@ The four tables of a band hold equal contents. A table write enters a
 four-entry table queue in the band and is written to all four tables in
 the first cycle in which the tables are not read. A write that finds the
 table queue full is dropped and sets STATUS.table_lost. A table write given
-while blocks flow takes effect either from the next block or from the one
-after it (the order is free), so the host should load the tables while the
-band has no traffic.
+while blocks flow takes effect either from the first block read out of the
+band buffer after the write or from the one after it (the order is free),
+so the host should load the tables while the band has no traffic.
 
 Reset
 -----
 
-rst_n is asserted asynchronously and released through a two-stage
-synchronizer. Let E be the first edge at which rst_n is sampled high. Words
-sampled at edges E and E+1 are ignored; the first bin or configuration word
-that can be accepted is the one sampled at edge E+2. In test_mode the
-synchronizer is bypassed and rst_n acts directly.
+rst_n may fall and rise at any time. The reset synchronizer clears two
+stages asynchronously and passes their output through two plain stages, so
+the reset that the logic sees is asserted and released only just after a
+rising edge of clk. In test_mode the synchronizer is bypassed and rst_n
+acts directly.
+
+Assertion. Let rst_n be first sampled low at the edge that ends cycle c.
+Bin and configuration words from cycle c on are lost. The reset reaches the
+output registers at the edge that ends cycle c+2, so the control outputs
+(bandN_valid, bandN_sob, bandN_skip, bandN_stuff, band0_reply) carry on in
+cycles c+1 and c+2 as if there were no reset and are low from cycle c+3. A
+fall of rst_n close to an edge may be taken at that edge or at the next
+one.
+
+Release. Let E be the first edge at which rst_n is sampled high. Words
+sampled at edges E to E+3 are ignored, and the first bin or configuration
+word that can be accepted is the one sampled at edge E+4.
 
 Reset clears every control register: valid and start flags, queues, block
 counts, the band buffer's unread bits, the integrator and D, the slot
 count, every band register to its reset value, and every top register. It
-does not clear the tables or the SRAM contents. The control outputs
-(bandN_valid, bandN_sob, bandN_skip, bandN_stuff, band0_reply) are low from
-the first edge at which the synchronized reset is active until the first
-block after reset leaves, and are never unknown. A block or request in
-flight when reset is asserted is lost.
+does not clear the tables or the SRAM contents. The control outputs stay
+low until the first block or reply after reset leaves, and are never
+unknown. A block or request in flight when reset is asserted is lost.
 
 Because the tables are not reset, loop_enable is 0 after reset. The host
 loads the tables and then sets loop_enable.
@@ -484,8 +559,8 @@ Requests that meet
    * - a write and a read of one register
      - executed in request order; a read after a write returns the new value
    * - a write to a setting while a block is in the band
-     - the block keeps its shadow copy; the write is used from the next
-       block
+     - the block keeps its slot's shadow copy; the write is used from the
+       first block read out of the band buffer after it (see Settings)
    * - a table write while the tables are read
      - the write waits in the table queue; which block first uses it is
        free (see Tables)
@@ -591,7 +666,8 @@ reply_ready was high in cycle c, leaves on out_x and out_y with out_reply
 high in cycle c+2. reply_valid is never high in a cycle that does not
 follow a cycle with reply_ready high.
 
-Scan. Every flip-flop is on a scan chain except the two synchronizer
+Scan. Every flip-flop is on a scan chain except the four synchronizer
 stages. The scan flip-flop of the kit has only an inverted output, so a
 chain may invert its data. The RTL declares the scan ports, with scan_out
-tied low, and the flow stitches the chains.
+tied low, and the flow stitches the chains. scan_out passes the chain only
+while scan_en is high and is low otherwise.

@@ -57,7 +57,7 @@ read crossbar       one 4-to-1 lane select per partition and polarization,
                     registered onto feed_*
 configuration unit  packet decoder, request queue, top registers, reply queue,
                     band request sequencing
-reset synchronizer  ``tsa_reset_sync``, two stages, bypassed in test_mode
+reset synchronizer  ``tsa_reset_sync``, four stages, bypassed in test_mode
 ==================  ===========================================================
 
 In a partition, the input register takes the feed, and the band buffer
@@ -84,9 +84,10 @@ phase generator and tables  10-bit phase per bin, four ``fakeram7_256x32``
 rotator                     four complex multipliers (X even, X odd, Y even, Y
                             odd), 12-bit data by COEF_WIDTH coefficient, three
                             stages
-detector                    every band-edge pair as it completes, block
-                            power
-loop filter                 PI filter, delay accumulator, hold, skip and stuff
+detector                    one band-edge pair per cycle from a pair store,
+                            real and imaginary sums, block power
+loop filter                 error turned back by the wrap count, PI filter,
+                            delay accumulator, hold, skip and stuff
 configuration               band registers, shadow copies, table write queue,
                             read response
 output                      output register, skip and stuff flags, reply merge
@@ -137,6 +138,15 @@ that owns the word. Partition b reads its feed word t from address 16b + t
 div 4 of lane (t + b) mod 4. In any read cycle the four partitions
 therefore use four different lanes, and each lane macro takes one read
 address.
+
+The crossbar select is registered with the read, one-hot over the eight
+macros of a polarization (two banks of four lanes), so that each output bit
+is an AND-OR of eight macro bits. Each partition and polarization has its
+own copy of these eight select bits, and the band select of the write lane
+rotation is held once per lane and polarization. No select bit therefore
+drives more than 64 bits, in place of 512 with a single copy, at a cost of
+96 select registers in place of 7. The copies carry the keep attribute,
+because synthesis would otherwise merge equal registers.
 
 A bank is read for 64 cycles from the cycle after its block's last write.
 The bank toggles only when a block is accepted. The next block therefore
@@ -205,16 +215,18 @@ edge 75 + t).
 
 A detector pair is complete when its upper bin arrives. Each cycle brings
 two upper bins per polarization, so up to four pairs complete per cycle. The
-plan took one pair per cycle from a pair queue, which holds about 24 pairs
-in the burst of one block. When the detector setting changes between blocks
-at 68-cycle spacing, the late pairs of block m and the early pairs of block
-m+1 meet in the queue and it needs about 44 entries, which costs more cells
-than the multipliers it saves. The detector as built therefore computes
-every pair of a word in the cycle it completes, with eight 12 x 12 bit
-products (two per pair, two pairs per polarization). The sum e and the
-block power are complete at edge 144 (77 cycles after feed_sob), and the
-loop filter writes D(m) and its wrap flag at edge 152 (85 cycles after
-feed_sob), whatever the pair setting.
+detector stores the bins of each pair in a 16-entry store indexed by pair
+number and takes one pair per cycle, both polarizations together, from 10
+cycles after the slot's first word on. Each pair gives both the imaginary
+part e and the real part r of its product by a three-product form, which the
+loop needs to turn the error back after a wrap (see Loop filter in
+Santolina-TSA interface). The sums e and r are taken 15 cycles after the
+slot's last word, at edge 153, so that pairs of consecutive blocks never
+meet, and the block power is complete at edge 144. The loop filter turns e
+back by the wrap count with a serial multiply of 11 cycles and writes D(m)
+and its wrap flag at edge 173 (106 cycles after feed_sob), whatever the pair
+setting. An earlier form computed every pair in the cycle it completed, with
+eight products, and grew to about 49,000 cells once r was added.
 
 The pair count stays capped at 16 per polarization. Pairs beyond it would
 need bins outside the band's band edges for any useful spacing, and the cap
@@ -222,14 +234,14 @@ keeps the detector setting within 5 bits.
 
 Block m+2 starts on bin_* 136 cycles after block m, and its sob reaches the
 partition input register at edge 204. The margin is counted to edge 201
-(136 + 65), a few cycles ahead of that sob, and is 201 - 152 = 49 cycles
-as built (26 cycles in the plan, with a queued detector). At a block
-spacing of S cycles the margin is 2S - 87 cycles, which grows with wider
+(136 + 65), a few cycles ahead of that sob, and is 201 - 173 = 28 cycles
+as built (26 cycles in the plan). At a block
+spacing of S cycles the margin is 2S - 108 cycles, which grows with wider
 spacing.
 
 The phase generator loads the delay once per block, at the sob of the block
 it rotates, from the loop update of the block two earlier in the band's own
-slot count. Above a spacing of about 87 cycles the update of slot m+1 is
+slot count. Above a spacing of about 108 cycles the update of slot m+1 is
 ready before slot m+2 starts, and the phase generator still takes D(m). The
 update from slot m is therefore applied at slot m+2 at any spacing, and the
 model can predict which block carries a wrap flag.
@@ -271,9 +283,11 @@ outside the block.
 Reset
 ~~~~~
 
-``tsa_reset_sync`` asserts asynchronously and releases after two clk edges.
-Its two stages are the only asynchronous flip-flops and are kept off the
-scan chains. In test_mode it is bypassed so that the tester drives reset.
+``tsa_reset_sync`` clears two stages asynchronously and follows them with
+two plain stages, so that the synchronized reset both asserts and releases
+just after a clk edge. The first two are the only asynchronous flip-flops.
+All four are kept off the scan chains. In test_mode the synchronizer is
+bypassed so that the tester drives reset.
 The synchronized reset goes to the top's control registers and to the rst_n
 pins of the four partitions, and is timed as a data net at core_clk. All
 other registers use synchronous reset or none (datapath).
@@ -291,7 +305,7 @@ pipeline stages in idle cycles.
 Scan
 ~~~~
 
-Every flip-flop is a scan flip-flop except the two synchronizer stages.
+Every flip-flop is a scan flip-flop except the four synchronizer stages.
 Each partition has four chains, scan_in on its west edge and scan_out on
 its east edge. The top has eight chains.
 
@@ -499,7 +513,9 @@ The value was chosen at the first synthesis. Every accepted width gave more
 than the planned 27,000 cells (30,771 at 10, 32,064 at 12 and 33,680 at 14,
 before scan and repair), so the smallest width, 10, is the nearest and is
 built. The cell counts below are those of the flow's synthesis at
-COEF_WIDTH 10 (run C1 in the runs table), before scan and repair.
+COEF_WIDTH 10 (run C1 in the runs table), before scan and repair. The
+detector, loop filter and total rows are those of run S5, with the delay-wrap
+correction.
 
 =======================================  =======  ========================
 Unit                                     Cells    COEF_WIDTH dependence
@@ -509,11 +525,11 @@ rotator                                  11,304   four complex multipliers
 phase generator                          1,386    none
 tables (queue, fold and sign)            1,967    fold and sign only
 band buffer and gain                     2,895    none
-detector and block power                 18,269   none
-loop filter                              2,381    none
+detector and block power                 16,369   none
+loop filter                              3,681    none
 configuration                            652      none
 output                                   438      none
-``tsa_band`` total                       39,297
+``tsa_band`` total                       38,713
 ``tsa_top`` alone, first synthesis       9,290
 =======================================  =======  ========================
 

@@ -230,9 +230,11 @@ module tsa_band #(
   );
 
   // detector and loop filter
-  logic        sum_done;
-  logic [31:0] error_sum;
+  logic        power_done;
   logic [31:0] power_sum;
+  logic        sum_done;
+  logic [29:0] error_sum;
+  logic [29:0] real_sum;
 
   tsa_band_detector u_detector (
     .clk              (clk),
@@ -249,34 +251,39 @@ module tsa_band #(
     .detector_first   (detector_first),
     .detector_spacing (detector_spacing),
     .detector_count   (detector_count),
+    .power_done       (power_done),
+    .power_sum        (power_sum),
     .sum_done         (sum_done),
     .error_sum        (error_sum),
-    .power_sum        (power_sum)
+    .real_sum         (real_sum)
   );
 
   tsa_band_loop u_loop (
-    .clk             (clk),
-    .rst_n           (reset_n),
-    .scan_en         (scan_en),
-    .loop_enable     (loop_enable),
-    .error_invert    (error_invert),
-    .loop_kp         (loop_kp),
-    .loop_ki         (loop_ki),
-    .power_threshold (power_threshold),
-    .slot_half       (slot_half),
-    .sum_first       (sum_first),
-    .sum_valid       (sum_valid),
-    .rotated_last    (rotated_last),
-    .sum_done        (sum_done),
-    .error_sum       (error_sum),
-    .power_sum       (power_sum),
-    .result_delay    (result_delay),
-    .result_skip     (result_skip),
-    .result_stuff    (result_stuff),
-    .delay           (delay),
-    .integrator      (integrator),
-    .error           (error),
-    .power           (power)
+    .clk              (clk),
+    .rst_n            (reset_n),
+    .scan_en          (scan_en),
+    .loop_enable      (loop_enable),
+    .error_invert     (error_invert),
+    .loop_kp          (loop_kp),
+    .loop_ki          (loop_ki),
+    .power_threshold  (power_threshold),
+    .detector_spacing (detector_spacing),
+    .slot_half        (slot_half),
+    .sum_first        (sum_first),
+    .sum_valid        (sum_valid),
+    .rotated_last     (rotated_last),
+    .power_done       (power_done),
+    .power_sum        (power_sum),
+    .sum_done         (sum_done),
+    .error_sum        (error_sum),
+    .real_sum         (real_sum),
+    .result_delay     (result_delay),
+    .result_skip      (result_skip),
+    .result_stuff     (result_stuff),
+    .delay            (delay),
+    .integrator       (integrator),
+    .error            (error),
+    .power            (power)
   );
 
   // output register

@@ -6,7 +6,8 @@ module tsa_clock_gate (
   output logic gated_clk
 );
 
-  // keep the clock running during reset so synchronous resets behind the gate take effect
+  // keep the clock running during reset so synchronous resets behind the gate take effect. rst_n must be
+  // the synchronized reset, which moves just after a rising edge and never while the latch closes
   ICGx1_ASAP7_75t_L u_icg (
     .CLK  (clk),
     .ENA  (enable | ~rst_n),

@@ -44,7 +44,7 @@ module tsa_top (
   logic                word_write;
   logic                word_last;
   logic [5:0]          word_index;
-  logic [3:0]          word_band;
+  logic [3:0][1:0][3:0] word_band;
   logic [255:0]        word_x;
   logic [255:0]        word_y;
   logic                block_dropped;

@@ -1,39 +1,31 @@
 module tsa_top_block_buffer (
-  input  logic              clk,
-  input  logic              rst_n,
-  input  logic              scan_en,
-  input  logic              word_write,
-  input  logic              word_last,
-  input  logic [5:0]        word_index,
-  input  logic [3:0]        word_band,
-  input  logic [255:0]      word_x,
-  input  logic [255:0]      word_y,
-  output logic              feed_valid,
-  output logic              feed_sob,
-  output logic [3:0][63:0]  feed_x,
-  output logic [3:0][63:0]  feed_y,
-  output logic              feed_next,
-  output logic              block_fed
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+  input  logic                 word_write,
+  input  logic                 word_last,
+  input  logic [5:0]           word_index,
+  input  logic [3:0][1:0][3:0] word_band,
+  input  logic [255:0]         word_x,
+  input  logic [255:0]         word_y,
+  output logic                 feed_valid,
+  output logic                 feed_sob,
+  output logic [3:0][63:0]     feed_x,
+  output logic [3:0][63:0]     feed_y,
+  output logic                 feed_next,
+  output logic                 block_fed
 );
 
-  logic             write_bank;
-  logic             read_active;
-  logic             read_bank;
-  logic [5:0]       read_count;
-  logic             data_valid;
-  logic             data_sob;
-  logic             data_last;
-  logic             data_bank;
-  logic [1:0]       data_phase;
-  logic [3:0][63:0] lane_x;
-  logic [3:0][63:0] lane_y;
-  logic [1:0][3:0][63:0] read_x;
-  logic [1:0][3:0][63:0] read_y;
-  logic [3:0][63:0] bank_x;
-  logic [3:0][63:0] bank_y;
-  logic [3:0][1:0]  read_lane;
-  logic [3:0][63:0] cross_x;
-  logic [3:0][63:0] cross_y;
+  logic                        write_bank;
+  logic                        read_active;
+  logic                        read_bank;
+  logic [5:0]                  read_count;
+  logic                        data_valid;
+  logic                        data_sob;
+  logic                        data_last;
+  logic [3:0][63:0]            lane_x;
+  logic [3:0][63:0]            lane_y;
+  logic [1:0][1:0][3:0][63:0]  read_data;
 
   // bank control
   always_ff @(posedge clk) begin
@@ -42,6 +34,13 @@ module tsa_top_block_buffer (
     end else if (word_write & word_last) begin
       write_bank <= ~write_bank;
     end
+  end
+
+  // only a complete block moves the write bank, so the block after a cut one writes the same bank
+  // and never the one being read
+  always @(posedge clk) begin
+    assert (rst_n !== 1'b1 || !(word_write && read_active && write_bank == read_bank))
+      else $error("block buffer bank %0d written while it is read", read_bank);
   end
 
   // a completed block is read from the next cycle on, so one read never overlaps the next
@@ -66,8 +65,8 @@ module tsa_top_block_buffer (
     logic [3:0][63:0] term_y;
 
     for (genvar band = 0; band < 4; band++) begin : g_band
-      assign term_x[band] = {64{word_band[band]}} & word_x[64 * ((lane - band + 4) % 4) +: 64];
-      assign term_y[band] = {64{word_band[band]}} & word_y[64 * ((lane - band + 4) % 4) +: 64];
+      assign term_x[band] = {64{word_band[lane][0][band]}} & word_x[64 * ((lane - band + 4) % 4) +: 64];
+      assign term_y[band] = {64{word_band[lane][1][band]}} & word_y[64 * ((lane - band + 4) % 4) +: 64];
     end
 
     assign lane_x[lane] = term_x[0] | term_x[1] | term_x[2] | term_x[3];
@@ -93,7 +92,7 @@ module tsa_top_block_buffer (
         .write      (write_here),
         .address    (address),
         .write_data (lane_x[lane]),
-        .read_data  (read_x[bank][lane])
+        .read_data  (read_data[0][bank][lane])
       );
 
       tsa_sram_128x64 u_sram_y (
@@ -102,7 +101,7 @@ module tsa_top_block_buffer (
         .write      (write_here),
         .address    (address),
         .write_data (lane_y[lane]),
-        .read_data  (read_y[bank][lane])
+        .read_data  (read_data[1][bank][lane])
       );
     end
   end
@@ -120,24 +119,7 @@ module tsa_top_block_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    data_bank <= read_bank;
-    data_phase <= read_count[1:0];
-  end
-
-  // crossbar
-  assign bank_x = data_bank ? read_x[1] : read_x[0];
-  assign bank_y = data_bank ? read_y[1] : read_y[0];
-
-  always_comb begin
-    for (int band = 0; band < 4; band++) begin
-      read_lane[band] = 2'(band) + data_phase;
-      cross_x[band] = bank_x[read_lane[band]];
-      cross_y[band] = bank_y[read_lane[band]];
-    end
-  end
-
-  // feed register
+  // feed register, control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       feed_valid <= 1'b0;
@@ -148,10 +130,32 @@ module tsa_top_block_buffer (
     end
   end
 
+  // crossbar and feed register, data
   for (genvar band = 0; band < 4; band++) begin : g_feed
-    logic        feed_clk;
-    logic [63:0] band_x;
-    logic [63:0] band_y;
+    logic [1:0][63:0] pick;
+    logic             feed_clk;
+    logic [63:0]      band_x;
+    logic [63:0]      band_y;
+
+    for (genvar polarization = 0; polarization < 2; polarization++) begin : g_polarization
+      logic [7:0]       source;
+      logic [7:0][63:0] term;
+
+      // one-hot over bank and lane, registered with the read. each band and polarization has its own
+      // copy so that no select bit drives more than 64 bits, and keep stops synthesis merging the copies
+      (* keep *)
+      always_ff @(posedge clk) begin
+        for (int macro = 0; macro < 8; macro++) begin
+          source[macro] <= (1'(macro / 4) == read_bank) & (2'(macro) == 2'(band) + read_count[1:0]);
+        end
+      end
+
+      for (genvar macro = 0; macro < 8; macro++) begin : g_macro
+        assign term[macro] = {64{source[macro]}} & read_data[polarization][macro / 4][macro % 4];
+      end
+
+      assign pick[polarization] = term[0] | term[1] | term[2] | term[3] | term[4] | term[5] | term[6] | term[7];
+    end
 
     tsa_clock_gate u_feed_gate (
       .clk         (clk),
@@ -162,8 +166,8 @@ module tsa_top_block_buffer (
     );
 
     always_ff @(posedge feed_clk) begin
-      band_x <= cross_x[band];
-      band_y <= cross_y[band];
+      band_x <= pick[0];
+      band_y <= pick[1];
     end
 
     assign feed_x[band] = band_x;

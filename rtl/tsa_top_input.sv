@@ -10,7 +10,7 @@ module tsa_top_input (
   output logic         word_write,
   output logic         word_last,
   output logic [5:0]   word_index,
-  output logic [3:0]   word_band,
+  output logic [3:0][1:0][3:0] word_band,
   output logic [255:0] word_x,
   output logic [255:0] word_y,
   output logic         block_dropped,
@@ -61,10 +61,23 @@ module tsa_top_input (
     end
   end
 
-  // the band is kept one-hot because it steers all 512 bits of the lane rotation
   always_ff @(posedge clk) begin
     word_index <= block_start ? 6'd0 : word_count;
-    word_band <= block_start ? 4'b0001 : (4'b0001 << word_count[5:4]);
+  end
+
+  // the band steers the lane rotation one-hot. each lane and polarization has its own copy so that
+  // no bit drives more than 64 bits, and keep stops synthesis merging the copies
+  for (genvar lane = 0; lane < 4; lane++) begin : g_band_copy
+    for (genvar polarization = 0; polarization < 2; polarization++) begin : g_polarization
+      logic [3:0] band;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        band <= block_start ? 4'b0001 : (4'b0001 << word_count[5:4]);
+      end
+
+      assign word_band[lane][polarization] = band;
+    end
   end
 
   // input register, data

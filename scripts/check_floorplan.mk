@@ -38,7 +38,7 @@ else
 SRAM_COUNT = 16
 PIN_LAYER = M6
 WEST_OUTPUTS =
-SCAN_KEPT = 2
+SCAN_KEPT = 4
 MAX_ROUTING_LAYER = M7
 CHANNEL_LIMIT = 12
 # the top config has no pin reach of its own, so it takes the partition's

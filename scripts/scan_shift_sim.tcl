@@ -79,6 +79,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             BUF* - HB* - CKBUF* {
                 set pin A
             }
+            AND2* {
+                set pin A
+            }
             default {
                 error "scan trace: chain $chain passes through [$inst getName], a $master"
             }

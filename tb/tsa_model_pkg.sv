@@ -1,4 +1,5 @@
 package tsa_model_pkg;
+  import tsa_band_angle_pkg::ANGLE_SINE;
 
   localparam int COEF_WIDTH = 10;
   localparam int LATENCY = 76;
@@ -36,6 +37,11 @@ package tsa_model_pkg;
   localparam int UPDATE_LAST = 190;
   localparam int CUT_SLACK = 4;
   localparam int READ_SLACK = 4;
+
+  // rst_n sampled low in cycle t clears the registers at the edge that ends cycle t + 2, and after it is
+  // sampled high again the inputs of four cycles are ignored
+  localparam int RESET_ASSERT_CYCLES = 2;
+  localparam int RESET_RELEASE_CYCLES = 4;
 
   // arithmetic
 
@@ -97,6 +103,23 @@ package tsa_model_pkg;
     round = 64'sd1 <<< (COEF_WIDTH - 2);
     i_out = sat12((longint'(i) * c - longint'(q) * s + round) >>> (COEF_WIDTH - 1));
     q_out = sat12((longint'(i) * s + longint'(q) * c + round) >>> (COEF_WIDTH - 1));
+  endfunction
+
+  // pair sum e + j r turned back by the angle 2 pi n / 512 of the wrap count
+  function automatic int wrap_rotate(int e, int r, int n);
+    longint sine;
+    longint cosine;
+    longint c;
+    longint s;
+    sine = longint'(ANGLE_SINE[11 * (n % 128) +: 11]);
+    cosine = longint'(ANGLE_SINE[11 * (128 - n % 128) +: 11]);
+    case (n / 128)
+      0: begin c = cosine; s = sine; end
+      1: begin c = -sine; s = cosine; end
+      2: begin c = -cosine; s = -sine; end
+      default: begin c = sine; s = -cosine; end
+    endcase
+    return int'((longint'(e) * c - longint'(r) * s) >>> 10);
   endfunction
 
   function automatic logic [31:0] quarter_wave(int address);
@@ -241,7 +264,9 @@ package tsa_model_pkg;
 
     int integrator;
     int delay;
+    int wrap;
     int delay_before[2];
+    int wrap_before[2];
     bit skip_before[2];
     bit stuff_before[2];
     bit skip_pending;
@@ -291,8 +316,11 @@ package tsa_model_pkg;
       slot = 0;
       integrator = 0;
       delay = 0;
+      wrap = 0;
       delay_before[0] = 0;
       delay_before[1] = 0;
+      wrap_before[0] = 0;
+      wrap_before[1] = 0;
       skip_before[0] = 1'b0;
       skip_before[1] = 1'b0;
       stuff_before[0] = 1'b0;
@@ -407,25 +435,31 @@ package tsa_model_pkg;
       end
     endfunction
 
-    function void measure(ref int i_out[2][128], ref int q_out[2][128], output int power, output int error);
+    function void measure(ref int i_out[2][128], ref int q_out[2][128], output int power, output int error,
+                          output int real_part);
       longint p_sum;
       longint e_sum;
+      longint r_sum;
       int low;
       int high;
       p_sum = 0;
       e_sum = 0;
+      r_sum = 0;
       for (int p = 0; p < 2; p++) begin
         for (int k = 0; k < 128; k++)
           p_sum += longint'(i_out[p][k]) * i_out[p][k] + longint'(q_out[p][k]) * q_out[p][k];
         for (int n = 0; n < pairs(); n++) begin
           low = int'(first_bin) + n;
           high = int'(first_bin) + int'(spacing) + n;
-          if (high <= 127)
+          if (high <= 127) begin
             e_sum += longint'(q_out[p][low]) * i_out[p][high] - longint'(i_out[p][low]) * q_out[p][high];
+            r_sum += longint'(i_out[p][low]) * i_out[p][high] + longint'(q_out[p][low]) * q_out[p][high];
+          end
         end
       end
       power = int'(p_sum[31:0]);
       error = int'(e_sum[31:0]);
+      real_part = int'(r_sum[31:0]);
     endfunction
 
     // block power of the next slot, were it to carry data at delay 0
@@ -434,9 +468,10 @@ package tsa_model_pkg;
       int q_out[2][128];
       int power;
       int error;
+      int real_part;
       bit known;
       datapath(data, delay_before[1], i_out, q_out, known);
-      measure(i_out, q_out, power, error);
+      measure(i_out, q_out, power, error, real_part);
       return power;
     endfunction
 
@@ -447,11 +482,13 @@ package tsa_model_pkg;
       bit empty;
       tsa_block source;
       int used_delay;
+      int used_wrap;
       int i_out[2][128];
       int q_out[2][128];
       bit known;
       int power;
       int error;
+      int real_part;
       longint e;
       longint v;
       bit skip;
@@ -476,16 +513,23 @@ package tsa_model_pkg;
         unread[read] = 1'b0;
 
       used_delay = delay_before[1];
+      used_wrap = wrap_before[1];
       skip_pending |= skip_before[1];
       stuff_pending |= stuff_before[1];
 
       out = null;
       power = 0;
       error = 0;
+      real_part = 0;
       known = 1'b1;
       if (!empty) begin
         datapath(source, used_delay, i_out, q_out, known);
-        measure(i_out, q_out, power, error);
+        measure(i_out, q_out, power, error, real_part);
+        if (error_invert) begin
+          error = -error;
+          real_part = -real_part;
+        end
+        error = wrap_rotate(error, real_part, (int'(spacing) * used_wrap) % 512);
         out = new();
         out.slot = m;
         out.start = sob + LATENCY;
@@ -509,19 +553,22 @@ package tsa_model_pkg;
       if (!loop_enable) begin
         integrator = 0;
         delay = 0;
+        wrap = 0;
       end else if (empty || (known && unsigned'(power) < unsigned'(threshold))) begin
       end else if (!known) begin
         problem = $sformatf("band %0d slot %0d updates the loop from table entries never written", index, m);
       end else begin
-        e = error_invert ? -longint'(error) : longint'(error);
+        e = longint'(error);
         integrator = sat24(longint'(integrator) + (e >>> ki));
         v = clamp((e >>> kp) + integrator, -65535, 65535);
         delay = delay + int'(v);
         if (delay > 65535) begin
           delay -= 65536;
+          wrap = (wrap + 1) % 512;
           skip = 1'b1;
         end else if (delay < -65536) begin
           delay += 65536;
+          wrap = (wrap + 511) % 512;
           stuff = 1'b1;
         end
         error_reg.add(sob + UPDATE_FIRST, sob + UPDATE_LAST, error);
@@ -530,9 +577,11 @@ package tsa_model_pkg;
       integrator_reg.add(sob + UPDATE_FIRST, sob + UPDATE_LAST, integrator);
 
       delay_before[1] = delay_before[0];
+      wrap_before[1] = wrap_before[0];
       skip_before[1] = skip_before[0];
       stuff_before[1] = stuff_before[0];
       delay_before[0] = delay;
+      wrap_before[0] = wrap;
       skip_before[0] = skip;
       stuff_before[0] = stuff;
       return out;
@@ -560,6 +609,7 @@ package tsa_model_pkg;
 
     bit in_reset;
     int ignore_until;
+    int reset_at;
     int in_flight;
     int last_busy;
     int lost_words;
@@ -573,6 +623,7 @@ package tsa_model_pkg;
       dropped_blocks_reg = new();
       problem = "";
       ignore_until = -1;
+      reset_at = -1;
       reset();
     endfunction
 
@@ -666,7 +717,8 @@ package tsa_model_pkg;
       request.data = word[31:0];
       request.reply = null;
 
-      // settings take effect in request order, ahead of the next block
+      // settings take effect in request order from the next slot, and a slot processes the block that it
+      // reads out of the band buffer with them, so at coarse delay 1 the held block already uses them
       if (write) begin
         if (target < 4) begin
           band[target].write(address, word[31:0], traffic(t));
@@ -730,14 +782,18 @@ package tsa_model_pkg;
 
     // one cycle of the top inputs, as sampled at the edge that ends cycle t
     function void step(int t, bit rst_n, bit valid, bit sob, bit cfg, logic [255:0] x, logic [255:0] y);
-      if (!rst_n) begin
+      // inputs are lost from the first cycle with rst_n low, while the outputs run on until the reset acts
+      if (t == reset_at)
         reset();
+      if (!rst_n) begin
+        if (!in_reset)
+          reset_at = t + RESET_ASSERT_CYCLES;
         in_reset = 1'b1;
         return;
       end
       if (in_reset) begin
         in_reset = 1'b0;
-        ignore_until = t + 1;
+        ignore_until = t + RESET_RELEASE_CYCLES - 1;
       end
       if (t <= ignore_until)
         return;

@@ -33,6 +33,8 @@ module tsa_tb;
     int lost_expected = 0;
     int skips = 0;
     int stuffs = 0;
+    int reset_lead_ps = 0;
+    bit last_test = 1'b1;
     bit noise = 1'b1;
     logic [31:0] rng = 32'h2545_f491;
 
@@ -362,8 +364,8 @@ module tsa_tb;
 
     task reset_pulse(int low_cycles);
       reset_level = 1'b0;
-      if (judge_from > cycle + 1)
-        judge_from = cycle + 1;
+      if (judge_from > cycle + RESET_ASSERT_CYCLES + 1)
+        judge_from = cycle + RESET_ASSERT_CYCLES + 1;
       host.delete();
       idle(low_cycles);
       reset_level = 1'b1;
@@ -372,7 +374,7 @@ module tsa_tb;
     task start_run();
       idle(2);
       reset_pulse(6);
-      idle(2);
+      idle(RESET_RELEASE_CYCLES);
     endtask
 
     // end of a run
@@ -404,11 +406,14 @@ module tsa_tb;
       for (int b = 0; b < 4; b++)
         $display("band %0d: %0d slots, %0d blocks dropped, delay %0d, integrator %0d",
                  b, model.band[b].slot, model.band[b].dropped, model.band[b].delay, model.band[b].integrator);
-      if (errors == 0)
-        $display("BENCH PASS");
-      else
+      if (errors != 0) begin
         $display("BENCH FAIL %0d mismatches in run %s", errors, test_name);
-      $finish;
+        $finish;
+      end
+      if (last_test) begin
+        $display("BENCH PASS");
+        $finish;
+      end
     endtask
 
     // figures taken from the outputs
@@ -584,9 +589,11 @@ module tsa_tb;
       send_words(random_block(), 0, 20);
       reset_pulse(3);
 
-      // edges E and E+1 are ignored, E+2 is the first accepted word
+      // edges E to E+3 are ignored, E+4 is the first accepted word
       put_write(0, BAND_GAIN, 7);
-      gap(1);
+      put_write(0, BAND_GAIN, 6);
+      put_write(0, BAND_GAIN, 5);
+      gap(3);
       data = random_block();
       send_words(data, 0, 1);
       put_write(0, BAND_GAIN, 3);
@@ -607,7 +614,7 @@ module tsa_tb;
       send_words(random_block());
       gap(2);
       reset_pulse(2);
-      idle(2);
+      idle(RESET_RELEASE_CYCLES);
       send_block(random_block(), 68);
 
       for (int n = 0; n < 3; n++) begin
@@ -632,7 +639,7 @@ module tsa_tb;
       gap(160);
 
       reset_pulse(1);
-      idle(2);
+      idle(RESET_RELEASE_CYCLES);
       put_read(2, BAND_GAIN);
       put_read(4, TOP_IDENT);
       put_write(2, BAND_GAIN, 5);
@@ -644,7 +651,7 @@ module tsa_tb;
       gap(160);
 
       reset_pulse(3);
-      idle(2);
+      idle(RESET_RELEASE_CYCLES);
       send_block(random_block(), 68);
       put_read(2, BAND_GAIN);
       put_read(2, BAND_DROPPED);
@@ -815,7 +822,7 @@ module tsa_tb;
       send_block(random_block(), 68);
       send_block(random_block(), 68);
       reset_pulse(2);
-      idle(2);
+      idle(RESET_RELEASE_CYCLES);
       put_write(1, BAND_CONTROL, 2);
       put_write(3, BAND_CONTROL, 2);
       gap(2);
@@ -1091,16 +1098,537 @@ module tsa_tb;
     endtask
 
 
+    // output blocks and replies as they leave, for checks made without the model
+
+    tsa_output captured[4][$];
+    tsa_output capturing[4];
+    int capture_word[4];
+    logic [47:0] replies_seen[$];
+
+    function void capture();
+      for (int b = 0; b < 4; b++) begin
+        if (seen_valid[b] !== 1'b1)
+          continue;
+        if (seen_sob[b] === 1'b1) begin
+          capturing[b] = new();
+          capturing[b].skip = seen_skip[b] === 1'b1;
+          capturing[b].stuff = seen_stuff[b] === 1'b1;
+          capture_word[b] = 0;
+        end
+        if (capturing[b] != null && capture_word[b] < 64) begin
+          capturing[b].x[capture_word[b]] = seen_x[b];
+          capturing[b].y[capture_word[b]] = seen_y[b];
+          capture_word[b]++;
+          if (capture_word[b] == 64)
+            captured[b].push_back(capturing[b]);
+        end
+      end
+      if (seen_reply === 1'b1)
+        replies_seen.push_back(seen_x[0]);
+    endfunction
+
+    function void clear_captured();
+      for (int b = 0; b < 4; b++) begin
+        captured[b].delete();
+        capturing[b] = null;
+      end
+      replies_seen.delete();
+    endfunction
+
+    task send_captured(tsa_block data, int spacing);
+      logic [255:0] x;
+      logic [255:0] y;
+      for (int w = 0; w < 64; w++) begin
+        for (int i = 0; i < 8; i++) begin
+          x[32*i +: 32] = data.x[8*w + i];
+          y[32*i +: 32] = data.y[8*w + i];
+        end
+        drive(1'b1, w == 0, 1'b0, x, y);
+        capture();
+      end
+      gap_captured(spacing - 64);
+    endtask
+
+    task gap_captured(int cycles);
+      repeat (cycles) begin
+        gap(1);
+        capture();
+      end
+    endtask
+
+    // read a register and wait for its reply
+    task read_register(int target, logic [9:0] address, output logic [31:0] value);
+      logic [47:0] reply;
+      bit found;
+      put_read(target, address);
+      found = 1'b0;
+      value = 'x;
+      for (int waited = 0; waited < 400 && !found; waited++) begin
+        gap_captured(1);
+        while (replies_seen.size() > 0) begin
+          reply = replies_seen.pop_front();
+          if (reply[44:42] == 3'(target) && reply[41:32] == address) begin
+            value = reply[31:0];
+            found = 1'b1;
+          end
+        end
+      end
+      if (!found)
+        fail($sformatf("no reply to a read of band %0d address 0x%03h", target, address));
+    endtask
+
+    // a bin turned by phase 0, the value that the band centre must keep whatever the delay
+    function logic [23:0] centre_bin(logic [31:0] word, int step);
+      int c;
+      int s;
+      int i_out;
+      int q_out;
+      coefficient(quarter_wave(0), 0, c, s);
+      rotate(apply_gain(upper16(word), step), apply_gain(lower16(word), step), c, s, i_out, q_out);
+      return {12'(i_out), 12'(q_out)};
+    endfunction
+
+    // flat spectrum with the linear phase of a delay tau, in units of 2^-16 sample, and
+    // polarization Y a quarter turn ahead of X
+    function void delay_band(tsa_block data, int b, int tau, int amplitude);
+      real angle;
+      int i;
+      int q;
+      for (int k = 0; k < 128; k++) begin
+        angle = -6.283185307179586 * real'(k - 64) * real'(tau) / 33554432.0;
+        i = $rtoi($floor(amplitude * $cos(angle) + 0.5));
+        q = $rtoi($floor(amplitude * $sin(angle) + 0.5));
+        data.x[128*b + k] = {16'(i), 16'(q)};
+        data.y[128*b + k] = {16'(-q), 16'(i)};
+      end
+    endfunction
+
+    // a delay that drifts up across one sample in band 0 and two in band 2, and down in bands 1 and 3.
+    // each crossing must give exactly one flag, after which the loop settles a sample nearer zero.
+    task test_wrap_track();
+      int direction[4] = '{1, -1, 1, -1};
+      int drift[4] = '{2000, 2000, 3300, 3300};
+      int wraps[4] = '{1, 1, 2, 2};
+      int tau[4];
+      string flag;
+      int skips_seen[4];
+      int stuffs_seen[4];
+      int settled;
+      logic [31:0] delay;
+      tsa_block data;
+      tsa_output block;
+
+      noise = 1'b0;
+      start_run();
+      clear_captured();
+      for (int b = 0; b < 4; b++)
+        load_table(b, 0, 255);
+      configure(0, 1, 0, 0, 0, detector_word(0, 64, 16), loop_gain_word(11, 14), 1000);
+      configure(1, 1, 0, 0, 0, detector_word(0, 64, 16), loop_gain_word(11, 14), 1000);
+      configure(2, 1, 0, 0, 0, detector_word(10, 100, 16), loop_gain_word(12, 14), 1000);
+      configure(3, 1, 0, 0, 0, detector_word(0, 112, 16), loop_gain_word(12, 14), 1000);
+      flush_host();
+
+      for (int n = 0; n < 70; n++) begin
+        data = new();
+        for (int b = 0; b < 4; b++) begin
+          tau[b] = direction[b] * (20000 + drift[b] * (n < 40 ? n : 40));
+          delay_band(data, b, tau[b], 24000);
+        end
+        send_captured(data, 68);
+      end
+      gap_captured(LATENCY + 80);
+
+      for (int b = 0; b < 4; b++) begin
+        skips_seen[b] = 0;
+        stuffs_seen[b] = 0;
+        foreach (captured[b][n]) begin
+          block = captured[b][n];
+          skips_seen[b] += block.skip;
+          stuffs_seen[b] += block.stuff;
+          if (block.x[32][23:0] !== centre_bin(32'(24000) << 16, 0) || block.y[32][23:0] !== centre_bin(32'(24000), 0))
+            fail($sformatf("band %0d block %0d: centre bin x %06h y %06h, expected x %06h y %06h", b, n,
+                           block.x[32][23:0], block.y[32][23:0], centre_bin(32'(24000) << 16, 0), centre_bin(32'(24000), 0)));
+        end
+        read_register(b, BAND_DELAY, delay);
+        settled = tau[b] - direction[b] * wraps[b] * 65536;
+        flag = direction[b] > 0 ? "skips" : "stuffs";
+        $display("band %0d: %0d blocks, %0d skips, %0d stuffs, delay %0d, expected near %0d",
+                 b, captured[b].size(), skips_seen[b], stuffs_seen[b], $signed(delay), settled);
+        if (captured[b].size() != 70)
+          fail($sformatf("band %0d emitted %0d blocks, expected 70", b, captured[b].size()));
+        if (skips_seen[b] != (direction[b] > 0 ? wraps[b] : 0) || stuffs_seen[b] != (direction[b] < 0 ? wraps[b] : 0))
+          fail($sformatf("band %0d flagged %0d skips and %0d stuffs, expected %0d %s only",
+                         b, skips_seen[b], stuffs_seen[b], wraps[b], flag));
+        if ($signed(delay) < settled - 300 || $signed(delay) > settled + 300)
+          fail($sformatf("band %0d delay %0d, expected within 300 of %0d", b, $signed(delay), settled));
+      end
+      read_all();
+      finish_run();
+    endtask
+
+    // the phase ramp turns about the band centre: bin 64 keeps its value through every wrap of the
+    // delay and whatever the skew, while bins away from the centre turn
+    task test_phase_origin();
+      logic [31:0] centre_x;
+      logic [31:0] centre_y;
+      logic [31:0] edge_x;
+      logic [23:0] edge_values[$];
+      int flags[4];
+      tsa_block data;
+      tsa_output block;
+
+      noise = 1'b0;
+      start_run();
+      clear_captured();
+      for (int b = 0; b < 4; b++)
+        load_table(b, 0, 255);
+      configure(0, 1, 0, 30000, -30000, detector_word(20, 1, 1), loop_gain_word(8, 31), 0);
+      configure(1, 1, 0, -12000, 25000, detector_word(20, 1, 1), loop_gain_word(8, 31), 0);
+      configure(2, 1, 0, 20000, -20000, detector_word(0, 64, 16), loop_gain_word(11, 14), 1000);
+      configure(3, 1, 0, -5000, 5000, detector_word(0, 112, 16), loop_gain_word(12, 14), 1000);
+      flush_host();
+
+      centre_x = {16'd24000, 16'd0};
+      centre_y = {16'd0, 16'd24000};
+      edge_x = {16'd16000, 16'd0};
+      // band 0 alternates between one pair late in the block and sixteen early ones, whose upper bins are
+      // stored before the slot's pairs may be taken
+      for (int n = 0; n < 30; n++) begin
+        put_write(0, BAND_DETECTOR, detector_word(n % 2 == 0 ? 6 : 20, 1, n % 2 == 0 ? 16 : 1));
+        data = new();
+        pair_band(data, 0, 20, 1);
+        pair_band(data, 1, 20, -1);
+        for (int b = 0; b < 2; b++) begin
+          data.x[128*b] = edge_x;
+          data.x[128*b + 64] = centre_x;
+          data.y[128*b + 64] = centre_y;
+        end
+        delay_band(data, 2, 40000 + 2000 * n, 24000);
+        delay_band(data, 3, -40000 - 2000 * n, 24000);
+        send_captured(data, 68);
+      end
+      gap_captured(LATENCY + 80);
+
+      for (int b = 0; b < 4; b++) begin
+        flags[b] = 0;
+        edge_values.delete();
+        foreach (captured[b][n]) begin
+          block = captured[b][n];
+          flags[b] += block.skip + block.stuff;
+          if (block.x[32][23:0] !== centre_bin(centre_x, 0) || block.y[32][23:0] !== centre_bin(centre_y, 0))
+            fail($sformatf("band %0d block %0d: centre bin x %06h y %06h, expected x %06h y %06h", b, n,
+                           block.x[32][23:0], block.y[32][23:0], centre_bin(centre_x, 0), centre_bin(centre_y, 0)));
+          if (!(block.x[0][23:0] inside {edge_values}))
+            edge_values.push_back(block.x[0][23:0]);
+        end
+        $display("band %0d: %0d blocks, %0d wrap flags, %0d values of bin 0", b, captured[b].size(), flags[b],
+                 edge_values.size());
+        if (captured[b].size() != 30)
+          fail($sformatf("band %0d emitted %0d blocks, expected 30", b, captured[b].size()));
+        if (flags[b] == 0)
+          fail($sformatf("band %0d delay never wrapped", b));
+        if (b < 2 && edge_values.size() < 10)
+          fail($sformatf("band %0d bin 0 took %0d values, so the delay hardly turned it", b, edge_values.size()));
+      end
+      read_all();
+      finish_run();
+    endtask
+
+    // settings written in the gaps after blocks 2 and 5, with band 0 at coarse delay 1, band 1 at delay 0,
+    // band 2 going to delay 1 and back, and band 3 to delay 0 and back. every block takes the settings of
+    // the slot in which it leaves, so at delay 1 the held block already has the new ones.
+    task test_delay_one_settings();
+      int gain_set[3] = '{0, 1, 2};
+      int skew_set[3] = '{0, 16384, -12000};
+      int first_set[3] = '{10, 20, 20};
+      int spacing_set[3] = '{1, 2, 2};
+      int count_set[3] = '{1, 2, 1};
+      int delay_set[4][3] = '{'{1, 1, 1}, '{0, 0, 0}, '{0, 1, 0}, '{1, 0, 1}};
+      int error_read[4][10];
+      int expected_block[4][$];
+      int expected_slot[4][$];
+      int held;
+      int set;
+      int id;
+      int other;
+      int c;
+      int s;
+      int i_out;
+      int q_out;
+      logic [23:0] expected;
+      logic [47:0] reply;
+      tsa_block data;
+      tsa_output block;
+
+      noise = 1'b0;
+      start_run();
+      clear_captured();
+      for (int b = 0; b < 4; b++)
+        load_table(b, 0, 255);
+      for (int b = 0; b < 4; b++)
+        configure(b, 1 + 2 * delay_set[b][0], gain_set[0], skew_set[0], 0,
+                  detector_word(first_set[0], spacing_set[0], count_set[0]), loop_gain_word(31, 31), 0);
+      flush_host();
+
+      // blocks leaving each band, slot by slot
+      for (int b = 0; b < 4; b++) begin
+        held = -1;
+        for (int m = 0; m < 10; m++) begin
+          set = m < 3 ? 0 : (m < 6 ? 1 : 2);
+          if (delay_set[b][set] == 0) begin
+            expected_block[b].push_back(m);
+            expected_slot[b].push_back(m);
+            held = -1;
+          end else begin
+            if (held >= 0) begin
+              expected_block[b].push_back(held);
+              expected_slot[b].push_back(m);
+            end
+            held = m;
+          end
+        end
+      end
+
+      // block n carries its number in bin 64 of Y, a gain mark in bin 64 of X, a skew mark in bin 127
+      // and two pairs whose errors are positive, so the loop keeps the delay at zero
+      for (int n = 0; n < 10; n++) begin
+        data = new();
+        for (int b = 0; b < 4; b++) begin
+          data.x[128*b + 64] = {16'd256, 16'd0};
+          data.y[128*b + 64] = {16'(256 * (n + 1)), 16'd0};
+          data.x[128*b + 127] = {16'd4000, 16'd0};
+          data.x[128*b + 10] = {16'd8000, 16'd0};
+          data.x[128*b + 11] = {16'd0, -16'sd8000};
+          data.x[128*b + 20] = {16'd8000, 16'd0};
+          data.x[128*b + 21] = {16'd6000, 16'd0};
+          data.x[128*b + 22] = {16'd0, -16'sd4000};
+          data.x[128*b + 23] = {16'd0, -16'sd8000};
+        end
+        put_idle(150);
+        for (int b = 0; b < 4; b++)
+          put_read(b, BAND_ERROR);
+        if (n == 2 || n == 5) begin
+          set = n == 2 ? 1 : 2;
+          for (int b = 0; b < 4; b++) begin
+            put_write(b, BAND_GAIN, gain_set[set]);
+            put_write(b, BAND_SKEW_X, 32'(skew_set[set]) & 32'hFFFF);
+            put_write(b, BAND_DETECTOR, detector_word(first_set[set], spacing_set[set], count_set[set]));
+            put_write(b, BAND_CONTROL, 1 + 2 * delay_set[b][set]);
+          end
+        end
+        send_captured(data, 300);
+        for (int b = 0; b < 4; b++)
+          error_read[b][n] = 0;
+        while (replies_seen.size() > 0) begin
+          reply = replies_seen.pop_front();
+          error_read[reply[44:42]][n] = int'(reply[31:0]);
+        end
+      end
+      gap_captured(LATENCY + 80);
+
+      for (int b = 0; b < 4; b++) begin
+        if (captured[b].size() != expected_block[b].size())
+          fail($sformatf("band %0d emitted %0d blocks, expected %0d", b, captured[b].size(), expected_block[b].size()));
+        foreach (captured[b][n]) begin
+          if (n >= expected_block[b].size())
+            break;
+          block = captured[b][n];
+          id = expected_block[b][n];
+          set = expected_slot[b][n] < 3 ? 0 : (expected_slot[b][n] < 6 ? 1 : 2);
+          if (block.y[32][23:0] !== centre_bin({16'(256 * (id + 1)), 16'd0}, gain_set[set]))
+            fail($sformatf("band %0d output block %0d: bin 64 of Y %06h, expected block %0d at gain step %0d (%06h)",
+                           b, n, block.y[32][23:0], id, gain_set[set], centre_bin({16'(256 * (id + 1)), 16'd0}, gain_set[set])));
+          if (block.x[32][23:0] !== centre_bin({16'd256, 16'd0}, gain_set[set]))
+            fail($sformatf("band %0d block %0d: bin 64 of X %06h, expected gain step %0d (%06h)",
+                           b, id, block.x[32][23:0], gain_set[set], centre_bin({16'd256, 16'd0}, gain_set[set])));
+          coefficient(quarter_wave(phase_of(skew_set[set], 127) % 256), phase_of(skew_set[set], 127) / 256, c, s);
+          rotate(apply_gain(4000, gain_set[set]), 0, c, s, i_out, q_out);
+          expected = {12'(i_out), 12'(q_out)};
+          if (block.x[63][47:24] !== expected)
+            fail($sformatf("band %0d block %0d: bin 127 of X %06h, expected %06h for skew %0d",
+                           b, id, block.x[63][47:24], expected, skew_set[set]));
+          other = set == 0 ? 1 : set - 1;
+          if (error_read[b][expected_slot[b][n]] != pair_error(block, first_set[set], spacing_set[set], count_set[set])
+              || error_read[b][expected_slot[b][n]] == pair_error(block, first_set[other], spacing_set[other], count_set[other]))
+            fail($sformatf("band %0d block %0d: ERROR %0d, expected %0d from the detector setting of set %0d", b, id,
+                           error_read[b][expected_slot[b][n]], pair_error(block, first_set[set], spacing_set[set],
+                           count_set[set]), set));
+        end
+      end
+      read_all();
+      finish_run();
+    endtask
+
+    // detector error of polarization X of an output block, all other bins being zero in Y
+    function int pair_error(tsa_output block, int first, int spacing, int count);
+      logic [23:0] low;
+      logic [23:0] high;
+      int sum;
+      sum = 0;
+      for (int n = 0; n < count; n++) begin
+        low = block.x[(first + n) / 2][24 * ((first + n) % 2) +: 24];
+        high = block.x[(first + spacing + n) / 2][24 * ((first + spacing + n) % 2) +: 24];
+        sum += int'($signed(low[11:0])) * int'($signed(high[23:12])) - int'($signed(low[23:12])) * int'($signed(high[11:0]));
+      end
+      return sum;
+    endfunction
+
+    // a block cut short while the block before it is read out
+
+    task test_restart();
+      start_run();
+      load_tables_near_zero();
+      configure(2, 0, 1, 150, -150, detector_word(0, 0, 0), loop_gain_word(0, 0), 0);
+      flush_host();
+
+      // blocks A, B and C start in cycles 0, 68 and 78, so C arrives while A is read
+      send_words(random_block());
+      idle(4);
+      send_words(random_block(), 0, 10);
+      put_read(4, TOP_DROPPED_BLOCKS);
+      send_block(random_block(), 72);
+
+      // B cut by a cycle with bin_valid low
+      send_words(random_block());
+      idle(4);
+      send_words(random_block(), 0, 10);
+      gap(1);
+      put_read(4, TOP_DROPPED_BLOCKS);
+      send_block(random_block(), 72);
+
+      // several restarts in a row while A is read
+      send_words(random_block());
+      idle(4);
+      send_words(random_block(), 0, 10);
+      send_words(random_block(), 0, 3);
+      send_words(random_block(), 0, 1);
+      send_words(random_block(), 0, 5);
+      gap(1);
+      send_words(random_block(), 0, 2);
+      put_read(4, TOP_DROPPED_BLOCKS);
+      send_block(random_block(), 72);
+
+      // cut at the last word, by a bin_sob and by a gap
+      send_words(random_block());
+      idle(4);
+      send_words(random_block(), 0, 63);
+      send_words(random_block());
+      idle(4);
+      send_words(random_block(), 0, 63);
+      gap(5);
+      put_read(4, TOP_DROPPED_BLOCKS);
+      send_block(random_block(), 68);
+
+      for (int n = 0; n < 3; n++) begin
+        put_read(4, TOP_DROPPED_BLOCKS);
+        send_block(random_block(), 68);
+      end
+      read_all();
+      finish_run();
+    endtask
+
+    // rst_n moves a few ps before a rising edge, in mid traffic
+
+    task test_reset_edge();
+      start_run();
+      load_tables_near_zero();
+      configure(3, 0, 2, 400, -400, detector_word(0, 0, 0), loop_gain_word(0, 0), 0);
+      flush_host();
+      reset_lead_ps = 5;
+
+      // a one-cycle pulse while a block leaves, the next arrives and replies are on their way
+      for (int n = 0; n < 2; n++) begin
+        put_read(n, BAND_GAIN);
+        put_read(4, TOP_IDENT);
+        put_read(3, BAND_SKEW_X);
+        send_block(random_block(), 68);
+      end
+      put_read(0, BAND_SKEW_Y);
+      gap(1);
+      send_words(random_block(), 0, 20);
+      reset_pulse(1);
+
+      // edges E to E+3 are ignored, the block sampled at E+4 is accepted
+      put_write(3, BAND_GAIN, 7);
+      gap(3);
+      send_words(random_block(), 0, 1);
+      put_read(3, BAND_GAIN);
+      put_read(4, TOP_DROPPED_BLOCKS);
+      send_block(random_block(), 68);
+      put_read(1, BAND_DROPPED);
+      send_block(random_block(), 68);
+
+      // a block word and a write sampled with rst_n low are lost with the block before them
+      reset_lead_ps = 1;
+      send_words(random_block(), 0, 40);
+      reset_level = 1'b0;
+      drive(1'b1, 1'b0, 1'b0, random256(), random256());
+      put_write(3, BAND_GAIN, 5);
+      gap(1);
+      reset_level = 1'b1;
+      idle(RESET_RELEASE_CYCLES);
+      put_read(3, BAND_GAIN);
+      put_read(4, TOP_DROPPED_BLOCKS);
+      put_write(3, BAND_GAIN, 1);
+      gap(4);
+
+      // a longer pulse during the output of a block
+      for (int n = 0; n < 2; n++) begin
+        put_read(3, BAND_GAIN);
+        put_read(2, BAND_POWER);
+        send_block(random_block(), 68);
+      end
+      gap(20);
+      reset_pulse(3);
+      idle(RESET_RELEASE_CYCLES);
+      for (int n = 0; n < 2; n++) begin
+        put_read(3, BAND_GAIN);
+        put_read(4, TOP_DROPPED_BLOCKS);
+        send_block(random_block(), 68);
+      end
+      read_all();
+      finish_run();
+    endtask
+
+    // tests separated by commas run one after the other, each from its own reset
     task run();
+      string names;
+      string tests[$];
+      int first;
       int seed;
-      void'($value$plusargs("test=%s", test_name));
+      names = test_name;
+      void'($value$plusargs("test=%s", names));
       seed = 1;
       void'($value$plusargs("seed=%d", seed));
       rng = 32'h2545_f491 ^ (32'(seed) * 32'h9e37_79b9);
-      for (int b = 0; b < 4; b++) begin
-        building_signature[b] = 0;
-        building_slot[b] = -1;
+
+      first = 0;
+      for (int i = 0; i <= names.len(); i++) begin
+        if (i == names.len() || names[i] == ",") begin
+          tests.push_back(names.substr(first, i - 1));
+          first = i + 1;
+        end
       end
+
+      foreach (tests[n]) begin
+        test_name = tests[n];
+        last_test = n == tests.size() - 1;
+        noise = 1'b1;
+        lost_expected = 0;
+        latency_worst = 0;
+        reset_lead_ps = 0;
+        for (int b = 0; b < 4; b++) begin
+          building_signature[b] = 0;
+          building_slot[b] = -1;
+          sob_seen[b].delete();
+          signature[b].delete();
+        end
+        run_test();
+      end
+    endtask
+
+    task run_test();
       case (test_name)
         "workload": test_workload();
         "reset_mid": test_reset_mid();
@@ -1114,6 +1642,11 @@ module tsa_tb;
         "unloaded": test_unloaded();
         "errors": test_errors();
         "wrap": test_wrap();
+        "restart": test_restart();
+        "reset_edge": test_reset_edge();
+        "wrap_track": test_wrap_track();
+        "phase_origin": test_phase_origin();
+        "delay_one_settings": test_delay_one_settings();
         default: begin
           $display("BENCH FAIL unknown run %s", test_name);
           $finish;
@@ -1196,6 +1729,16 @@ module tsa_tb;
     end
   end
 
+  // a change of rst_n lands lead_ps before the coming rising edge in place of at the falling edge
+  task automatic drive_reset_late(logic level, int lead_ps);
+    fork
+      begin
+        #(low_time - lead_ps * 1ps);
+        rst_n = level;
+      end
+    join_none
+  endtask
+
   // watchdog
 
   initial begin
@@ -1231,7 +1774,10 @@ module tsa_tb;
       end
       next = bench.pending.pop_front();
       bench.apply(next);
-      rst_n = next.reset_level;
+      if (bench.reset_lead_ps > 0 && next.reset_level != rst_n)
+        drive_reset_late(next.reset_level, bench.reset_lead_ps);
+      else
+        rst_n = next.reset_level;
       bin_valid = next.valid;
       bin_sob = next.sob;
       bin_cfg = next.cfg;
