@@ -21,8 +21,9 @@ build/platform/asap7/.built: build/platform/asap7.key
 	scripts/setup_platform.sh build/platform/asap7
 	touch $@
 
-# partition stages: band-synth, band-floorplan, band-pdn, band-global-place, band-place
-band: band-place
+# partition stages: band-synth, band-floorplan, band-pdn, band-global-place, band-place, band-cts,
+# band-global-route, band-route, band-finish and band-eco
+band: band-finish
 
 band-%: platform FORCE
 	$(LEVEL_MAKE) LEVEL=tsa_band $*
@@ -45,6 +46,7 @@ ci-band: check-64x256-selftest
 	$(MAKE) --no-print-directory band-ci check-64x256
 
 include flow/tsa_top/top.mk
+include flow/common/handoff.mk
 include scripts/check_floorplan.mk
 include scripts/signoff.mk
 

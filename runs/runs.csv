@@ -12,3 +12,4 @@ C2,9c36499,tsa_band,placement,-7.8,-224.1,4.3,,,5766,42139,44.3,CI flow run; rst
 C2,9c36499,tsa_top,placement,-26.8,-42.7,-1.0,,,2096,20306,40.3,CI flow run; reset synchronizer to u_band1 rst_n
 C3,c856260,tsa_band,placement,-28.8,-2339.8,4.2,,,,,,CI flow run; partition code as in C2 but a different result; max slew misses on cloned cells
 C3,c856260,tsa_top,placement,-1.2,-1.2,-2.1,,,,,,CI flow run; dense M9 over the splitter
+S5,4140b70,tsa_band,synthesis,,,,,,8097,38713,,delay-wrap correction; detector one pair per cycle (16369 cells) and loop with the serial turn-back multiply (3681); flow synthesis script of f4d03ac

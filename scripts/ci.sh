@@ -37,6 +37,12 @@ step top-place make top-place
 step check-floorplan-top make check-floorplan-top
 step top-early signoff run signoff/tsa_top.toml --early build/tsa_top/place.odb --out build/signoff/ci_top_early
 
+# the project's own sign-off checks on their bad inputs, the four-state reset simulation of the RTL,
+# and the physical checks on the placed databases
+step own-checks-selftest make signoff-selftest
+step reset-x make check-reset-x
+step physical-place make check-physical CHECK_STAGE=place
+
 wait $function_jobs
 
 for log in build/ci/*.status; do
@@ -53,4 +59,4 @@ done
 passed=$(grep -l '^pass' build/ci/*.status | wc -l)
 failed=$(grep -l '^FAIL' build/ci/*.status | wc -l)
 echo "$passed passed, $failed failed"
-[[ $failed -eq 0 && $passed -eq 13 ]]
+[[ $failed -eq 0 && $passed -eq 16 ]]

@@ -7,7 +7,7 @@ CHECK_STAGE ?= final
 # every level to GDS, sign-off of the partition and then of the top, then the project's own checks.
 # signoff exits 0 on OPEN too, so the verdict is read from its report.
 signoff:
-	$(MAKE) --no-print-directory band top
+	$(MAKE) --no-print-directory band top handoff
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; \
 	for level in tsa_band tsa_top; do \
@@ -32,7 +32,7 @@ else ifeq ($(CHECK_STAGE),final)
 BAND_NETLIST = build/tsa_band/final.v
 TOP_NETLIST = build/tsa_top/final.v
 STAGE_NETLISTS =
-HANDOFF_NETLISTS ?= build/handoff/tsa_band.v build/handoff/tsa_top.v
+HANDOFF_NETLISTS ?= build/handoff/tsa_band/tsa_band.v build/handoff/tsa_top/tsa_top.v
 else
 $(error CHECK_STAGE is final or place, not $(CHECK_STAGE))
 endif

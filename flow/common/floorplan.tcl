@@ -25,8 +25,10 @@ proc compare_names {a b} {
     return [string compare [$a getName] [$b getName]]
 }
 
-# x and y are core coordinates of the lower left corner, rounded to the site and row grid
-proc place_sram {inst x y orient} {
+# x and y are core coordinates of the lower left corner, rounded to the site and row grid, then to the
+# track grid of the pins: the nearest track, or the nearest one up or down for macros stacked from the
+# south or north edge, so that they keep clear of each other
+proc place_sram {inst x y orient {toward nearest}} {
     set row [lindex [[ord::get_db_block] getRows] 0]
     set site [$row getSite]
     set core [[ord::get_db_block] getCoreArea]
@@ -34,6 +36,28 @@ proc place_sram {inst x y orient} {
     set y [expr {[$core yMin] + [$site getHeight] * round([dbu $y] / double([$site getHeight]))}]
     $inst setOrient $orient
     $inst setLocation $x $y
+
+    # The pins sit on a 0.144 um pitch at the edge, and on a row origin they fell between two M4 tracks,
+    # where the detailed router could not reach them. The macro moves to the nearest track instead.
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set pin [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+        set layer [$pin getTechLayer]
+        set box [$iterm getBBox]
+        set center [expr {([$box yMin] + [$box yMax]) / 2}]
+        set height [[$inst getMaster] getHeight]
+        set best {}
+        foreach track [[[ord::get_db_block] findTrackGrid $layer] getGridY] {
+            set moved [expr {$y + $track - $center}]
+            if {$moved < [$core yMin] || $moved + $height > [$core yMax]} continue
+            if {$toward eq "up" && $moved < $y || $toward eq "down" && $moved > $y} continue
+            if {$best eq "" || abs($moved - $y) < abs($best - $y)} {
+                set best $moved
+            }
+        }
+        $inst setLocation $x $best
+        break
+    }
     $inst setPlacementStatus FIRM
 }
 
@@ -107,4 +131,20 @@ proc ports_matching {patterns {exclude {}}} {
 proc edge_span {low high} {
     set height [microns [[[ord::get_db_block] getDieArea] dy]]
     return [format "%.3f-%.3f" [expr {$low * $height}] [expr {$high * $height}]]
+}
+
+# The SDC drives the inputs with a BUFx2, so every load on an input port costs. Setup repair upsized and
+# cloned the rst_n port buffer (36 fF on the port, 170 ps), so the input port buffers are held while it
+# runs, and it runs without gate cloning, which ignored the hold. Hold repair must be free to delay a
+# port, so they are released for it.
+proc hold_input_buffers {held} {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                [$iterm getInst] setDoNotTouch $held
+            }
+        }
+    }
 }

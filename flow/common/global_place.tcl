@@ -1,12 +1,13 @@
 source $::env(FLOW_DIR)/common/session.tcl
 source $::env(FLOW_DIR)/common/floorplan.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/global_place_hooks.tcl
 
 open_stage pdn
 
 # synthesis buffers go, so that timing-driven placement buffers with real distances
 remove_buffers
-buffer_ports -buffer_cell [base_cell BUFx4]
+before_global_placement
 
 # timing-driven weights come from a virtual repair that is not kept, because the kept variant
 # rebuffers the whole netlist twice; repair follows in the placement stage.
@@ -19,8 +20,8 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     odb::dbBlockage_destroy $blockage
 }
 
-# chains by location, now that the flops have places
-stitch_scan_chains $::env(SCAN_CHAINS) $::env(SCAN_COLUMN) scan_in scan_out
+# scan chains by location, now that the flops have places
+after_global_placement
 global_connect
 
 save_stage global_place

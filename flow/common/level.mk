@@ -7,34 +7,52 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = build/platform/asap7
 PLATFORM_KEY = build/platform/asap7.key
 
+# hardened blocks inside this level, if any
+BLOCKS ?=
+BLOCK_PARAMETERS ?=
+BLOCK_VIEWS ?=
+BLOCK_GDS ?=
+
+# pictures are drawn without a display
+QT_QPA_PLATFORM = offscreen
+
 .EXPORT_ALL_VARIABLES:
 SHELL = /bin/bash
 .SHELLFLAGS = -eo pipefail -c
 .DELETE_ON_ERROR:
 
-OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
-TOOL_VERSIONS := $(shell yosys -V; openroad -version)
+OPENROAD = /usr/bin/time -f "time: %e s elapsed, %M kB peak" openroad -no_init -no_splash -threads $(THREADS) -exit
+KLAYOUT = /usr/bin/time -f "time: %e s elapsed, %M kB peak" klayout -b
+TOOL_VERSIONS := $(shell yosys -V; openroad -version; klayout -v)
 
 # each stage reruns when the contents of its inputs, the values of its settings or the tools change.
 KEY = STAGE_SETTINGS="$(TOOL_VERSIONS) $(foreach name,$(1),$(name)=$($(name)))" scripts/stage_key.sh
 
-SESSION_FILES = flow/common/session.tcl flow/common/platform.tcl flow/$(LEVEL)/setup.tcl $(SDC_FILE) $(PLATFORM_KEY)
+SESSION_FILES = flow/common/session.tcl flow/common/platform.tcl flow/$(LEVEL)/setup.tcl $(SDC_FILE) $(PLATFORM_KEY) \
+    $(BLOCK_VIEWS)
 SESSION_SETTINGS = DESIGN_NAME MACROS VT_LIST DONT_USE_CELLS SDC_FILE FREE_PORTS THREADS
+REPORT_FILES = flow/common/floorplan.tcl flow/common/report.tcl
 
-.PHONY: synth floorplan pdn global-place place ci FORCE
+.PHONY: synth floorplan pdn global-place place cts global-route route finish eco views ci FORCE
 synth: $(STAGE_DIR)/synth.v
 floorplan: $(STAGE_DIR)/floorplan.odb
 pdn: $(STAGE_DIR)/pdn.odb
 global-place: $(STAGE_DIR)/global_place.odb
 place: $(STAGE_DIR)/place.odb
+cts: $(STAGE_DIR)/cts.odb
+global-route: $(STAGE_DIR)/global_route.odb
+route: $(STAGE_DIR)/route.odb
+finish: $(STAGE_DIR)/final.gds $(STAGE_DIR)/final.png
 
-# synthesis
+# synthesis, in two processes: generic synthesis, then mapping
 $(STAGE_DIR)/synth.key: FORCE
 	@if [[ -z "$(strip $(RTL_FILES))" ]]; then echo "no RTL files for $(LEVEL)"; exit 1; fi
-	@$(call KEY,$(SYNTH_SETTINGS)) $@ $(RTL_FILES) flow/common/synth.tcl flow/common/platform.tcl $(PLATFORM_KEY)
+	@$(call KEY,$(SYNTH_SETTINGS)) $@ $(RTL_FILES) flow/common/synth.tcl flow/common/map.tcl \
+	    flow/common/platform.tcl $(PLATFORM_KEY)
 
 $(STAGE_DIR)/synth.v: $(STAGE_DIR)/synth.key
 	yosys -c flow/common/synth.tcl -q -l $(STAGE_DIR)/synth.log
+	yosys -c flow/common/map.tcl -q -l $(STAGE_DIR)/map.log
 	mv $(STAGE_DIR)/synth.v.tmp $@
 	@awk '/=== design hierarchy ===/{on=1; next} on && /^ +[0-9]/{print; seen=1; next} on && seen && /^$$/{exit}' \
 	    $(STAGE_DIR)/synth_stat.txt
@@ -57,7 +75,8 @@ $(STAGE_DIR)/pdn.odb: $(STAGE_DIR)/pdn.key $(STAGE_DIR)/floorplan.odb
 # global placement and scan chains
 $(STAGE_DIR)/global_place.key: $(STAGE_DIR)/pdn.key FORCE
 	@$(call KEY,$(SESSION_SETTINGS) $(GLOBAL_PLACE_SETTINGS)) $@ $< $(SESSION_FILES) \
-	    flow/common/global_place.tcl flow/common/floorplan.tcl flow/common/scan.tcl
+	    flow/common/global_place.tcl flow/common/floorplan.tcl flow/common/scan.tcl \
+	    $(wildcard flow/$(LEVEL)/global_place_hooks.tcl flow/$(LEVEL)/scan.tcl)
 
 $(STAGE_DIR)/global_place.odb: $(STAGE_DIR)/global_place.key $(STAGE_DIR)/pdn.odb
 	$(OPENROAD) flow/common/global_place.tcl 2>&1 | tee $(STAGE_DIR)/global_place.log
@@ -65,11 +84,76 @@ $(STAGE_DIR)/global_place.odb: $(STAGE_DIR)/global_place.key $(STAGE_DIR)/pdn.od
 # repair, detailed placement and reports
 $(STAGE_DIR)/place.key: $(STAGE_DIR)/global_place.key FORCE
 	@$(call KEY,$(SESSION_SETTINGS) $(PLACE_SETTINGS)) $@ $< $(SESSION_FILES) \
-	    flow/common/place.tcl flow/common/floorplan.tcl flow/common/report.tcl flow/common/image.py
+	    flow/common/place.tcl $(REPORT_FILES) flow/common/image.py
 
 $(STAGE_DIR)/place.odb: $(STAGE_DIR)/place.key $(STAGE_DIR)/global_place.odb
 	$(OPENROAD) flow/common/place.tcl 2>&1 | tee $(STAGE_DIR)/place.log
 	BOXES=$(STAGE_DIR)/place_boxes.txt PNG=$(STAGE_DIR)/place.png klayout -b -r flow/common/image.py
+
+# clock tree, setup and hold repair
+$(STAGE_DIR)/cts.key: $(STAGE_DIR)/place.key FORCE
+	@$(call KEY,$(SESSION_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS)) $@ $< $(SESSION_FILES) \
+	    flow/common/cts.tcl flow/common/clock.tcl $(REPORT_FILES) $(wildcard flow/$(LEVEL)/cts_hooks.tcl)
+
+$(STAGE_DIR)/cts.odb: $(STAGE_DIR)/cts.key $(STAGE_DIR)/place.odb
+	$(OPENROAD) flow/common/cts.tcl 2>&1 | tee $(STAGE_DIR)/cts.log
+
+# global routing and repair on its wires
+$(STAGE_DIR)/global_route.key: $(STAGE_DIR)/cts.key FORCE
+	@$(call KEY,$(SESSION_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS)) $@ $< $(SESSION_FILES) \
+	    flow/common/global_route.tcl $(REPORT_FILES)
+
+$(STAGE_DIR)/global_route.odb: $(STAGE_DIR)/global_route.key $(STAGE_DIR)/cts.odb
+	$(OPENROAD) flow/common/global_route.tcl 2>&1 | tee $(STAGE_DIR)/global_route.log
+
+# detailed routing
+$(STAGE_DIR)/route.key: $(STAGE_DIR)/global_route.key FORCE
+	@$(call KEY,$(SESSION_SETTINGS) $(ROUTE_SETTINGS)) $@ $< $(SESSION_FILES) flow/common/route.tcl
+
+$(STAGE_DIR)/route.odb: $(STAGE_DIR)/route.key $(STAGE_DIR)/global_route.odb
+	$(OPENROAD) flow/common/route.tcl 2>&1 | tee $(STAGE_DIR)/route.log
+
+# fill, final database, netlist, parasitics, layout and picture
+$(STAGE_DIR)/finish.key: $(STAGE_DIR)/route.key FORCE
+	@$(call KEY,$(SESSION_SETTINGS) SPEF_CORNERS BLOCK_GDS) $@ $< $(SESSION_FILES) \
+	    flow/common/finish.tcl $(REPORT_FILES) flow/common/gds.py flow/common/layout_image.py $(BLOCK_GDS)
+
+$(STAGE_DIR)/final.odb: $(STAGE_DIR)/finish.key $(STAGE_DIR)/route.odb
+	$(OPENROAD) flow/common/finish.tcl 2>&1 | tee $(STAGE_DIR)/finish.log
+
+$(STAGE_DIR)/final.gds: $(STAGE_DIR)/final.odb
+	DEF=$(STAGE_DIR)/final.def GDS=$@ $(KLAYOUT) -r flow/common/gds.py 2>&1 | tee $(STAGE_DIR)/gds.log
+
+$(STAGE_DIR)/final.png: $(STAGE_DIR)/final.gds
+	GDS=$< PNG=$@ klayout -b -r flow/common/layout_image.py
+
+# scripted ECO on the final database for the last misses: it writes route.odb again, so the finishing
+# stage follows and writes final.odb, final.gds and the parasitics anew
+eco: $(STAGE_DIR)/final.odb
+	$(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(STAGE_DIR)/eco.log
+	$(MAKE) --no-print-directory -f flow/common/level.mk LEVEL=$(LEVEL) finish
+
+# timing and abstract views for the level above, one session a corner
+VIEWS_DIR ?= $(STAGE_DIR)/views
+VIEWS_SOURCE ?= final
+VIEWS_SDC = $(VIEWS_DIR)/$(DESIGN_NAME)_views.sdc
+VIEWS_SETTINGS = DESIGN_NAME MACROS VT_LIST SDC_FILE FREE_PORTS VIEWS_SOURCE CLOCK_LAYER ABSTRACT_LEF_OPTIONS
+VIEWS_INPUTS = $(STAGE_DIR)/$(VIEWS_SOURCE).odb $(if $(filter final,$(VIEWS_SOURCE)),$(foreach corner,$(SPEF_CORNERS),$(STAGE_DIR)/final_$(corner).spef))
+views: $(VIEWS_DIR)/$(DESIGN_NAME).lef
+
+$(VIEWS_DIR)/views.key: FORCE
+	@for input in $(VIEWS_INPUTS); do \
+	    if [[ ! -f $$input ]]; then echo "no $$input: run the $(LEVEL) flow to $(VIEWS_SOURCE) first"; exit 1; fi; \
+	done
+	@$(call KEY,$(VIEWS_SETTINGS)) $@ $(VIEWS_INPUTS) $(SDC_FILE) $(BLOCK_VIEWS) flow/common/views.tcl \
+	    flow/common/session.tcl flow/common/platform.tcl $(PLATFORM_KEY)
+
+# write_timing_model counts a driving cell on clk into every arc, so the views are written from an SDC without one
+$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(VIEWS_DIR)/views.key
+	grep -v '^set_driving_cell' $(SDC_FILE) > $(VIEWS_SDC)
+	for corner in slow typical fast; do \
+	    VIEW_CORNER=$$corner SDC_FILE=$(VIEWS_SDC) $(OPENROAD) flow/common/views.tcl 2>&1 | tee $(VIEWS_DIR)/views_$$corner.log; \
+	done
 
 # checks that CI holds the flow to, with each mode's SDC as sign-off reads it
 ci: $(STAGE_DIR)/global_place.odb

@@ -4,15 +4,19 @@ source $::env(FLOW_DIR)/common/report.tcl
 
 open_stage global_place
 
-# slew, capacitance and fanout
+hold_input_buffers 1
+
+# Slew, capacitance and fanout. The fanout limit is the flow's own, so that wide selects get buffer
+# trees; without it the detector's selects (370 to 420 loads) got chains of 20 buffers (-91 ps).
 estimate_parasitics -placement
+set_max_fanout $::env(MAX_FANOUT) [current_design]
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 optimize_mirroring
 
 # setup repair on placed wires
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning
 detailed_placement
 global_connect
 check_placement -verbose

@@ -5,6 +5,18 @@ proc vt_of {master_name} {
     return other
 }
 
+# clock tree cells by the prefixes of the tree builder and the flow, others by their unit prefix
+proc unit_of {name} {
+    if {[regexp {^(clkbuf|clkload|delaybuf|macro_clock_buffer)} $name]} {
+        return (clock)
+    }
+    set unit [lindex [split $name .] 0]
+    if {$unit eq $name} {
+        return (top)
+    }
+    return $unit
+}
+
 # cells, areas and threshold mix; area counts taps but no fill or decap
 proc report_cells {file} {
     set block [ord::get_db_block]
@@ -33,9 +45,7 @@ proc report_cells {file} {
         if {[string match ICG* $name]} { dict incr kinds clock_gates }
         if {[string match TAPCELL* $name]} { dict incr kinds taps }
         if {[string match BUF* $name] || [string match HB* $name]} { dict incr kinds buffers }
-        set unit [lindex [split [$inst getName] .] 0]
-        if {$unit eq [$inst getName]} { set unit (top) }
-        dict incr units $unit
+        dict incr units [unit_of [$inst getName]]
     }
 
     set out [open $file w]
@@ -100,4 +110,50 @@ proc write_unit_boxes {file} {
             [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
     }
     close $out
+}
+
+# setup and hold at each corner, then the electrical checks. The checks are reported before they are
+# counted: the fanout count crashed OpenSTA in a session whose checks had not run yet.
+proc report_corner_timing {file} {
+    sta::redirect_string_begin
+    report_check_types -violators -max_slew -max_capacitance -max_fanout -max_count 20 -digits 1
+    set checks [sta::redirect_string_end]
+    set out [open $file w]
+    foreach scene [sta::scenes] {
+        set handle [sta::find_scene $scene]
+        foreach {check side} {setup max hold min} {
+            puts $out [format "%-4s %-5s  wns %8.1f ps  tns %10.1f ps" $scene $check \
+                [sta::time_sta_ui [sta::worst_slack_scene $handle $side]] \
+                [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $handle $side]]]
+        }
+    }
+    puts $out [format "max slew violations %d, max capacitance %d, max fanout %d" \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+    puts $out $checks
+    close $out
+}
+
+# skew and insertion delay of the built tree at each corner
+proc report_clock_tree {file} {
+    set out [open $file w]
+    close $out
+    foreach scene [sta::scenes] {
+        report_clock_latency -scenes $scene -digits 1 >> $file
+        report_clock_skew -setup -scenes $scene -digits 1 >> $file
+        report_clock_skew -hold -scenes $scene -digits 1 >> $file
+    }
+}
+
+# gcells of a usage map (x0,y0,x1,y1,percent) above a percentage
+proc gcells_above {map percent} {
+    set in [open $map]
+    gets $in
+    set count 0
+    while {[gets $in line] >= 0} {
+        if {[lindex [split $line ,] 4] > $percent} {
+            incr count
+        }
+    }
+    close $in
+    return $count
 }

@@ -108,8 +108,9 @@ proc scan_input_net {bterm name} {
             return [[[$iterm getInst] findITerm Y] getNet]
         }
     }
+    # Verilog keeps nets and instances in one name space, so the net gets a name of its own
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [base_cell BUFx4]] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_y]
     [$buffer findITerm A] connect $port_net
     [$buffer findITerm Y] connect $net
     set pin [$bterm getBBox]
@@ -118,19 +119,21 @@ proc scan_input_net {bterm name} {
     return $net
 }
 
-# the RTL ties each scan output low. The tie path goes, and a port buffer driven by the last flop takes
-# its place, so that the port is buffered like every other one.
+# the RTL ties each scan output low. The tie path goes, and a gate driven by the last flop takes its
+# place. The gate passes the chain only while scan_en is high, so that the port stays low and known in
+# functional mode, as in the RTL, whatever the last flop holds after reset.
 proc connect_scan_output {bterm last_flop name} {
     set block [ord::get_db_block]
     set port_net [$bterm getNet]
     $bterm disconnect
     remove_unloaded $port_net
 
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [base_cell BUFx4]] $name]
-    set net [odb::dbNet_create $block $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [base_cell AND2x2]] $name]
+    set net [odb::dbNet_create $block ${name}_y]
     $bterm connect $net
     [$buffer findITerm Y] connect $net
     [$buffer findITerm A] connect [[$last_flop findITerm QN] getNet]
+    [$buffer findITerm B] connect [[$last_flop findITerm SE] getNet]
     $buffer setLocation {*}[$last_flop getLocation]
     $buffer setPlacementStatus PLACED
 }

@@ -31,10 +31,10 @@ if {[llength $buffers] != 4 || [llength $tables] != 4} {
 lassign $buffers x_even x_odd y_even y_odd
 set buffer_height [microns [[$x_even getMaster] getHeight]]
 set x $::env(BUFFER_X)
-place_sram $x_even $x 0 MY
-place_sram $x_odd $x $buffer_height MY
-place_sram $y_even $x [expr {$height - 2 * $buffer_height}] MY
-place_sram $y_odd $x [expr {$height - $buffer_height}] MY
+place_sram $x_even $x 0 MY up
+place_sram $x_odd $x $buffer_height MY up
+place_sram $y_even $x [expr {$height - 2 * $buffer_height}] MY down
+place_sram $y_odd $x [expr {$height - $buffer_height}] MY down
 
 # coefficient tables, one per lane, next to the rotator lanes they feed; the X pair sits south and the
 # Y pair north, staggered so that the two pairs never close the core from edge to edge
@@ -42,11 +42,11 @@ lassign $tables table_x_even table_x_odd table_y_even table_y_odd
 set table_width [microns [[$table_x_even getMaster] getWidth]]
 set table_height [microns [[$table_x_even getMaster] getHeight]]
 set x $::env(TABLE_X_SOUTH)
-place_sram $table_x_even $x 0 R0
-place_sram $table_x_odd [expr {$x + $table_width}] 0 MY
+place_sram $table_x_even $x 0 R0 up
+place_sram $table_x_odd [expr {$x + $table_width}] 0 MY up
 set x $::env(TABLE_X_NORTH)
-place_sram $table_y_even $x [expr {$height - $table_height}] R0
-place_sram $table_y_odd [expr {$x + $table_width}] [expr {$height - $table_height}] MY
+place_sram $table_y_even $x [expr {$height - $table_height}] R0 down
+place_sram $table_y_odd [expr {$x + $table_width}] [expr {$height - $table_height}] MY down
 
 # room for hold buffers at the SRAM inputs
 foreach sram [concat $buffers $tables] {

@@ -11,8 +11,9 @@ FREE_PORTS = scan_en test_mode
 # hardened partition
 BLOCKS = tsa_band
 BLOCK_PARAMETERS = COEF_WIDTH
-ABSTRACT_DIR = build/tsa_top/abstract
-BLOCK_VIEWS = $(ABSTRACT_DIR)/tsa_band.lef $(ABSTRACT_DIR)/tsa_band_slow.lib $(ABSTRACT_DIR)/tsa_band_fast.lib
+BLOCK_VIEW_DIR = build/tsa_top/abstract
+BLOCK_VIEWS = $(BLOCK_VIEW_DIR)/tsa_band.lef $(BLOCK_VIEW_DIR)/tsa_band_slow.lib $(BLOCK_VIEW_DIR)/tsa_band_fast.lib
+BLOCK_GDS = build/tsa_band/final.gds
 
 # synthesis
 CLOCK_PERIOD_PS = 909
@@ -42,4 +43,21 @@ GLOBAL_PLACE_SETTINGS = PLACE_DENSITY CELL_PAD SCAN_CHAINS SCAN_COLUMN
 
 # detailed placement and repair
 SETUP_MARGIN = 0
-PLACE_SETTINGS = SETUP_MARGIN
+MAX_FANOUT = 24
+PLACE_SETTINGS = SETUP_MARGIN MAX_FANOUT
+
+# clock tree
+CLOCK_LAYER = M5
+CLOCK_BUFFER = BUFx12
+HOLD_MARGIN = 10
+CTS_SETTINGS = CLOCK_LAYER CLOCK_BUFFER HOLD_MARGIN
+
+# routing: signals on M2 to M7, M8 and M9 carry power
+MAX_ROUTING_LAYER = M7
+ROUTE_ITERATIONS = 64
+GLOBAL_ROUTE_ADJUSTMENTS = M2 0.45 M3 0.3 M4 0.1 M5 0.1 M6 0.1 M7 0.1
+ROUTE_SETTINGS = MAX_ROUTING_LAYER ROUTE_ITERATIONS GLOBAL_ROUTE_ADJUSTMENTS
+
+# hand-off; the reserved M7 tracks must show free in the abstract, so its shapes are written as drawn
+SPEF_CORNERS = slow typical fast
+ABSTRACT_LEF_OPTIONS = -bloat_factor 0

@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/common/scan.tcl
 
 read_timing_libs
 read_views
-read_lef $::env(ABSTRACT_DIR)/tsa_band.lef
+read_lef $::env(BLOCK_VIEW_DIR)/tsa_band.lef
 read_verilog $stage_dir/synth.v
 link_design $::env(DESIGN_NAME)
 

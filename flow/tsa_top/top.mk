@@ -1,19 +1,33 @@
-TOP_MAKE = $(MAKE) --no-print-directory -f flow/tsa_top/level.mk LEVEL=tsa_top
+TOP_MAKE = $(MAKE) --no-print-directory -f flow/common/level.mk LEVEL=tsa_top
 ABSTRACT_MAKE = $(MAKE) --no-print-directory -f flow/tsa_top/abstract.mk
-ABSTRACT_SOURCE ?= place
+BUDGET_MAKE = $(MAKE) --no-print-directory -f flow/tsa_top/budgets.mk
 
-.PHONY: top top-abstract top-synth top-floorplan top-pdn top-global-place top-place
+# The partition's views come from its final database once that is newer than its placement; until then
+# the placed one serves for early top work.
+ABSTRACT_SOURCE ?= $(if $(shell test build/tsa_band/final.odb -nt build/tsa_band/place.odb && echo newer),final,place)
 
-# block top stages: top-synth, top-floorplan, top-pdn, top-global-place, top-place
-top: top-place
+TOP_STAGES = top-floorplan top-pdn top-global-place top-place top-cts top-global-route top-route top-finish top-views
+.PHONY: top top-abstract top-synth $(TOP_STAGES)
+
+# block top stages: top-synth, top-floorplan, top-pdn, top-global-place, top-place, top-cts,
+# top-global-route, top-route, top-finish, and top-views for the level above
+top: top-finish
 
 top-synth: platform FORCE
 	$(TOP_MAKE) synth
 
-top-floorplan top-pdn top-global-place top-place: top-%: platform top-abstract FORCE
+# stages with timing reports also get the top's share of the partition's port budgets, for every
+# database up to theirs
+budget_stages_place = place
+budget_stages_cts = place cts
+budget_stages_global-route = place cts global_route
+budget_stages_finish = place cts global_route final
+
+$(TOP_STAGES): top-%: platform top-abstract FORCE
 	$(TOP_MAKE) $*
+	$(if $(budget_stages_$*),$(BUDGET_MAKE) BUDGET_STAGES="$(budget_stages_$*)")
 
-# partition views from its latest placed database; the partition flow is not started from here
+# partition views; the partition flow is not started from here
 top-abstract: platform FORCE
-	$(ABSTRACT_MAKE) abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE)
-
+	@echo "top-abstract: partition views from build/tsa_band/$(ABSTRACT_SOURCE).odb"
+	$(ABSTRACT_MAKE) views ABSTRACT_SOURCE=$(ABSTRACT_SOURCE)

@@ -14,33 +14,8 @@ foreach file [concat $libs [macro_libs]] {
     lappend liberty -liberty $file
 }
 
-# kit cells and macros as black boxes
 read_liberty -overwrite -setattr liberty_cell -lib {*}$libs {*}[macro_libs]
-
-# hardened partitions keep only their ports
-set blocks {}
-foreach block $::env(BLOCKS) {
-    lappend blocks --blackboxed-module $block
-}
-
-read_slang -D SYNTHESIS --top $top --compat=vcs --ignore-assertions --keep-hierarchy {*}$blocks {*}$::env(RTL_FILES)
-hierarchy -check -top $top
-
-# the netlist reader of openroad takes no parameters on an instance
-foreach block $::env(BLOCKS) {
-    foreach parameter $::env(BLOCK_PARAMETERS) {
-        setparam -unset $parameter t:$block
-    }
-}
-
-# units stay modules until mapping is done, so cells can be counted per unit
-setattr -mod -set keep_hierarchy 1 $top/c:* %M
-
-# same arithmetic mapping as the partition
-synth -top $top -flatten -booth -noabc -run :fine
-techmap -map +/techmap.v -map +/choices/han-carlson.v
-opt -fast
-synth -top $top -noabc -run fine:
+read_rtlil $out/synth_generic.il
 chformal -remove
 opt -purge
 

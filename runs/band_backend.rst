@@ -1,0 +1,75 @@
+Partition back end, first pass
+==============================
+
+Runs B1 to B5 took ``tsa_band`` (RTL of commit 4140b70) from synthesis
+towards GDS with the flow's new stages (cts, global-route, route, finish),
+at 8 threads. Each run kept the fixes of the runs before it.
+
+Repeatability
+-------------
+
+Runs C2 and C3 placed the same code at -7.8 and -28.8 ps. Global placement
+and placement repeat bit for bit from the same input, but two synthesis runs
+of the same RTL gave different netlists (same cell counts, other numbering
+and connections in four units). Yosys writes RTLIL sorted, yet the order in
+memory after elaboration and generic synthesis changes from run to run and
+steers the mapping passes. Synthesis now runs in two processes, with the
+generic netlist handed over as RTLIL, and two runs gave identical netlists.
+The spread was made large by repair_timing cloning the rst_n port buffer:
+whether the clone happened moved WNS by 50 to 100 ps.
+
+Placement
+---------
+
+Run B1 placed the new detector at -90.8 ps. Its one-hot pair select drove
+416 loads over 72 x 35 um, and repair_design strung about 20 buffers in a
+chain on it (350 ps). A fanout limit of 24 before repair_design at placement
+took WNS to -5.5 ps. The rst_n port buffer had been inserted before global
+placement and was pulled 85 um into the core, so the SDC's BUFx2 drove an
+84 um port wire (188 ps slew). Port buffers now go in after global
+placement at their pins, and are held during setup repair.
+
+============  =========  ===========  ==========
+Run           WNS (ps)   TNS (ps)     Cells
+============  =========  ===========  ==========
+B1 (before)   -90.8      -2,337       42,741
+B2            -7.4       -85          42,061
+B4            -6.1       -84          
+============  =========  ===========  ==========
+
+Clock tree
+----------
+
+The SRAM clock pins are disconnected before clock_tree_synthesis and hung
+on the register tree afterwards, and clock wires are estimated on M5. In
+run B2 the root buffer sat mid-core, so the SDC's driver on clk drove 80 um
+(143 ps slew). With the root at the clk pin (B3) the registers' insertion
+delay fell from 318-404 ps to 266-341 ps (slow corner, late derate).
+
+Routing
+-------
+
+Global routing overflowed in the middle band between the two buffer SRAM
+stacks on the west edge, where the buffer's data runs east, and at the
+corners of the table SRAMs' pins. The congestion report that FastRoute
+writes comes before its extra iterations, so the flow reads overflow from
+the usage map instead. Reducing the layer adjustments to 0.45, 0.3, 0.05
+and 0.05 on M2 to M5 (B5) left no overflow and shortened the detours, so
+total demand fell from 502k to 455k.
+
+The first detailed route stopped with DRT-0255 at the buffer SRAMs' pins.
+The SRAMs stood on the row grid, which left every M4 pin half a track
+pitch (24 nm) off the M4 tracks. Each SRAM is now moved to the nearest M4
+track.
+
+Global-route parasitics read 100 ps or more worse than the placement
+estimate, from detours in the middle band (u_buffer.gain_y[44]: 19.7 fF and
+153 ps against about 5 fF at placement).
+
+============  ==========  ===========  ==========  ==========
+Stage (B5)    Setup WNS   Setup TNS    Hold WNS    Hold WNS
+              slow (ps)   slow (ps)    slow (ps)   fast (ps)
+============  ==========  ===========  ==========  ==========
+clock tree    -22.4       -378         17.4        9.0
+global route  -31.4       -844         24.0        9.0
+============  ==========  ===========  ==========  ==========
