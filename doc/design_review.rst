@@ -71,8 +71,8 @@ R12 on the placed and on the routed top.
      - high
      - The synchronized reset is ORed into the enable of each clock gate,
        and valid and control registers are on ungated clocks.
-     - reset_mid, reset_idle, four-state reset simulation at RTL freeze
-     - bench runs pass; four-state simulation not written
+     - reset_mid, reset_idle, four-state reset simulation (make check-reset-x)
+     - pass on the RTL and on both synthesized netlists
    * - R5
      - The tables are not reset. The first blocks after reset are rotated
        with unknown coefficients, and the integrator, delay, skip and stuff
@@ -80,8 +80,8 @@ R12 on the placed and on the routed top.
      - high
      - A loop_enable bit per band, off after reset, holds the integrator
        and delay at zero and skip and stuff low until the host sets it.
-     - unloaded, four-state reset simulation at RTL freeze
-     - bench run passes; four-state simulation not written
+     - unloaded, four-state reset simulation (make check-reset-x)
+     - pass on the RTL and on both synthesized netlists
    * - R6
      - A coarse delay change from 0 to 1 at block 6 reads block 5 again
        after it has left. A change from 1 to 0 never reads block 5. Delay 1
@@ -138,8 +138,8 @@ R12 on the placed and on the routed top.
      - medium
      - Core sized from the routed area, (4,400 x 1.15 + 2,849) / 0.54 =
        14,650 um², 156 x 94 um, and recomputed from the first placement.
-     - utilization check on the first routed partition
-     - 44.3% at placement; routed check not run yet
+     - utilization check on the first routed partition (make check-physical)
+     - 45.6% at placement, 48.9% at global route (run B5); routed check not run yet
    * - R12
      - Two 90 um partitions and a 6 um channel need 186 um against a 184 um
        outline. 62 + 150 + 6 + 150 leaves 2 um of the width for both the
@@ -148,7 +148,7 @@ R12 on the placed and on the routed top.
      - medium
      - Outline derived from its pieces, 390 x 196 um, with a 6 um gap and a
        4 um east strip.
-     - top floorplan and its check of pin sides and channel widths
+     - top floorplan and its check of pin sides and channel widths (make check-physical)
      - passes at placement; outline now 440.6 x 229.8 um
 
 Closed without change

@@ -13,3 +13,8 @@ C2,9c36499,tsa_top,placement,-26.8,-42.7,-1.0,,,2096,20306,40.3,CI flow run; res
 C3,c856260,tsa_band,placement,-28.8,-2339.8,4.2,,,,,,CI flow run; partition code as in C2 but a different result; max slew misses on cloned cells
 C3,c856260,tsa_top,placement,-1.2,-1.2,-2.1,,,,,,CI flow run; dense M9 over the splitter
 S5,4140b70,tsa_band,synthesis,,,,,,8097,38713,,delay-wrap correction; detector one pair per cycle (16369 cells) and loop with the serial turn-back multiply (3681); flow synthesis script of f4d03ac
+B1,4140b70 with the flow before 173aff8,tsa_band,placement,-90.8,-2337,4.2,,,,42741,45.9,new detector pair select with 416 loads; repair_design chain of 20 buffers
+B2,4140b70 with the flow before 173aff8,tsa_band,placement,-7.4,-85.2,4.1,,,,42061,45.6,fanout limit 24 before repair; port buffers after global placement
+B4,4140b70 with the flow before 173aff8,tsa_band,placement,-6.1,-84.4,,,,,,,SRAMs moved onto the M4 tracks
+B4,4140b70 with the flow before 173aff8,tsa_band,cts,-22.4,-378,9.0,,,6559,47584,48.4,2402 hold buffers; SRAM clock pins on the register tree
+B5,173aff8,tsa_band,global route,-31.4,-844.5,9.0,0,,6665,48526,48.9,layer adjustments M2 0.45 M3 0.3 M4 0.05 M5 0.05; -114.4 before repair

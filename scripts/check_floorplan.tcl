@@ -446,7 +446,9 @@ proc chain_sinks {net {depth 0}} {
             lappend sinks [list flop $inst]
         } elseif {$master eq "tsa_band" && [regexp {^scan_in\[([0-9]+)\]$} $pin -> index]} {
             lappend sinks [list partition $inst $index]
-        } elseif {[is_buffer $inst]} {
+        } elseif {[is_buffer $inst] || ([string match AND2* $master] && $pin eq "A"
+                  && [source_port [[$inst findITerm B] getNet]] eq "scan_en")} {
+            # the scan output gate passes the chain while scan_en is high
             foreach output [$inst getITerms] {
                 if {[$output getIoType] eq "OUTPUT"} {
                     lappend sinks {*}[chain_sinks [$output getNet] [expr {$depth + 1}]]

@@ -13,49 +13,58 @@ shape.
 
 ![tsa_band placed, coloured by unit](doc/images/tsa_band_place.png)
 
-The picture is the placed partition of run C2 (below): band buffer SRAMs on
-the west edge, tables in the middle, detector (red) and rotator (purple)
+The picture is the placed partition of run C2: band buffer SRAMs on the
+west edge, tables in the middle, detector (red) and rotator (purple)
 between them, output registers on the east edge.
 
 ## Status
 
-The RTL, the model and the testbench are complete at full size, and both
-levels are placed on the designed floorplan. Nothing is signed off yet:
-clock trees, routing, GDS and the full `signoff run` are the next stage of
-work. RTL freeze has not been declared.
+The RTL is frozen at commit 4140b70 (see RTL freeze below). Both levels are
+built at full size by the flow, which now has every stage to GDS. The
+partition reached global routing with no overflow in run B5, and its
+detailed routing, the top's clock tree and routing, and the full sign-off
+of both levels were still running or not started when these figures were
+taken. Nothing is signed off yet.
 
 | Item | State |
 |---|---|
-| specification, plan, review table | `doc/interface.rst`, `doc/plan.rst`, `doc/design_review.rst` |
-| RTL of both levels, full size | done, COEF_WIDTH 10 |
-| reference model and testbench (12 runs) | done, all runs pass |
-| coverage, mutants | pass (98.8% lines, 98.6% branches, 28 of 30 and 20 of 20 mutants) |
-| technology setup without the 64x256 shape, and its netlist check | done |
-| constraints by mode (func, shift) at both levels | done, early sign-off passes at both levels |
-| tsa_band through placement | done, WNS -7.8 ps at SS |
-| tsa_top through placement on partition views | done, WNS -26.8 ps at SS |
-| clock trees, routing, GDS, full sign-off, hand-off views | open |
-| four-state reset simulation, scan shift simulation, flat timing, IR | open |
+| specification, plan, review tables | `doc/interface.rst`, `doc/plan.rst`, `doc/design_review.rst` (R1 to R12, S1 to S5) |
+| RTL of both levels, full size | frozen at 4140b70, COEF_WIDTH 10 |
+| reference model and testbench (12 runs, 18 tests) | all pass |
+| coverage, mutants | 98.9% lines, 98.7% branches; 28 of 30 and 19 of 20 mutants |
+| second review cases S1 to S5 | S1, S4 fixed in the RTL; S5 fixed in the specification; S2, S3 already handled |
+| tsa_band back end | global route without overflow (B5); detailed route, finish and views not finished |
+| tsa_top back end | placed on the partition's clock-tree views; clock tree and routing not finished |
+| full `signoff run` of either level | not run |
+| own sign-off scripts and `make signoff` | written, each fails on its bad input in CI; not run on routed layouts |
+| hand-off views (`make handoff`) | written, not run |
+
+### RTL freeze
+
+The RTL of both levels is frozen at commit 4140b70, after the changes of
+the second review. A later change to `rtl/` needs a reason from a report, a
+review or a failing test, named in its commit message.
 
 ## Targets and measured results
 
-Figures come from run C2, the CI flow run on commit 9c36499 (8 threads,
-from an empty build folder). The bench figures are repeated by every CI run. Runs are listed in
-`runs/runs.csv` with their records in `runs/`.
+Bench figures come from every CI run, on 4140b70 and later. Layout figures
+come from the runs named in the last column, listed in `runs/runs.csv` with
+their records in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock | 1.1 GHz at SS, 0.63 V, 100 C | 909 ps in every SDC | C2 |
-| throughput | one block per polarization every 68 cycles | 68 cycles (bench_block_cycles) | C2 bench |
-| latency at zero delay | at most 88 cycles | 76 cycles (bench_latency_cycles) | C2 bench |
-| loop delay | error of block n used by block n+2 at the latest | 2 blocks (bench_loop_blocks) | C2 bench |
-| no 64x256 instance | none in any netlist | none in the partition netlist (the top's is not checked yet) | C2 |
-| partition placed setup slack | WNS no worse than -45 ps at SS (about 5%) | -7.8 ps, TNS -224 ps, ideal clocks | C2 |
-| top placed setup slack | WNS no worse than -45 ps at SS | -26.8 ps, TNS -43 ps, ideal clocks, partition views | C2 |
-| partition cells | about 27,000 (estimate) | 39,299 synthesized, 42,139 placed with 3,039 taps | C2 |
-| SLVT share | at most 25% of cells | 2.4% in the partition, 0.6% at the top | C2 |
-| partition utilization | 54% on the final layout | 44.3% at placement | C2 |
-| outline | about twice as wide as tall | die 440.6 x 229.8 um (1.92) | C2 |
+| core clock | 1.1 GHz at SS, 0.63 V, 100 C | 909 ps in every SDC | |
+| throughput | one block per polarization every 68 cycles | 68 cycles (bench_block_cycles) | bench |
+| latency at zero delay | at most 88 cycles | 76 cycles (bench_latency_cycles) | bench |
+| loop delay | error of block n used by block n+2 at the latest | 2 blocks (bench_loop_blocks) | bench |
+| loop after a delay wrap | one skip or stuff per sample of drift | 1, 1, 2 and 2 flags for drifts of +1, -1, +2 and -2 samples (wrap_track) | bench |
+| no 64x256 instance | none in any netlist | none in either synthesized netlist | CI |
+| partition setup slack | 0 at SS after routing | -31.4 ps, TNS -844 ps at global route | B5 |
+| partition hold slack | 0 at FF after routing | +9.0 ps at global route | B5 |
+| partition cells | about 27,000 (estimate) | 38,713 synthesized | S5 |
+| SLVT share | at most 25% of cells | 2.8% in the partition, 0.9% at the top (placed) | placement before B1 |
+| partition utilization | 54% on the final layout | 48.9% at global route (48,526 cells with taps) | B5 |
+| outline | about twice as wide as tall | die 440.6 x 229.8 um (1.92) | C3 |
 | IR drop | 3% per rail (2.5% top, 0.5% partition) | not run | |
 | SRAM macros | 24 in the 64x256 plan | 48 (16 at the top, 8 per partition) | |
 
@@ -82,9 +91,12 @@ is not committed.
 |---|---|
 | `make ci` | the test command: everything CI runs, logs in `build/ci/` |
 | `make platform` | the run-time ASAP7 platform without the 64x256 shape |
-| `make band` | tsa_band through placement |
-| `make top` | partition views, then tsa_top through placement |
-| `make check-64x256` | the withdrawn-shape check on the partition netlist |
+| `make band` | tsa_band to GDS (stages band-synth to band-finish) |
+| `make top` | partition views, then tsa_top to GDS |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
+| `make signoff` | both levels to GDS, hand-off views, `signoff run` of tsa_band then tsa_top, then the project's own checks |
+| `make signoff-checks` | the project's own checks on the built layouts (`CHECK_STAGE=place` for placed ones) |
+| `make signoff-selftest` | each own check on its bad input in `tests/cases/` |
 | `signoff run signoff/tsa_top.toml --only lock,design,bench` | the bench on the RTL |
 
 A stage reruns only when the content of its inputs or its settings
@@ -107,55 +119,77 @@ runs, each with its own log:
   (`scripts/check_floorplan.tcl`), with its self-test on a damaged copy made
   by `tests/cases/floorplan_bad.tcl`;
 - `signoff run --early` on the placed database of both levels;
-- `tsa_top` through placement on the partition's views.
+- `tsa_top` through placement on the partition's views;
+- the self-tests of the project's own sign-off checks, the four-state reset
+  simulation of the RTL, and the physical checks on the placed layouts.
+
+Routing, GDS and the full sign-off take longer than CI allows, so they run
+by `make signoff` outside CI.
+
+## Project's own checks
+
+The `signoff` command is the project's sign-off. The scripts below cover
+what it does not measure. Each prints one PASS or FAIL line, fails when it
+cannot run, and is seen to fail on its bad input in `tests/cases/` by
+`make signoff-selftest`.
+
+| Check | Script | Bad input |
+|---|---|---|
+| scan shift through every chain (4 per partition, 8 at the top), length and polarity traced from the netlist | `scripts/scan_shift_sim.sh` | `scan_shift_bad.v` |
+| four-state reset: no control output unknown after reset, traffic before the tables are loaded (R4, R5) | `scripts/reset_x_sim.sh` | `reset_x_clock_gate.sv` |
+| no 64x256 instance in any netlist, hand-off netlists included | `scripts/check_no_64x256.sh` | `netlist_64x256.v` |
+| flat timing across the hierarchy, both modes, SS and FF, each copy's SPEF | `scripts/flat_sta.tcl` | `flat_sta_*.v`, `.spef`, `.sdc` |
+| SLVT share, utilization (R11), outline, pin sides, channels and M7 reservation (R12) | `scripts/check_physical.tcl` | `physical_bad.tcl` |
+| top IR drop from the bumps plus the partition's drop (R10) | `scripts/check_ir_sum.py` | `ir_*_report.json` |
+
+Results on placed layouts (CHECK_STAGE=place):
+
+| Check | Layouts | Result |
+|---|---|---|
+| scan shift | partition B4, top placed at 09:28 on the partition's clock-tree views | PASS, 4 chains of 1,383 flops (5,532) and 8 chains of 3,034 (24,272), inverting |
+| four-state reset | RTL and both synthesized netlists | PASS |
+| physical | placements before B1 | PASS at both levels (SLVT 2.8% and 0.9%, utilization 44.3%) |
+| flat timing | placements before B1, estimated wires | FAIL, -162 ps at SS on cfg_addr into u_band1 |
+| IR sum | needs both levels' sign-off reports | not run |
 
 ## Open items and known weaknesses
 
-- Not run yet: clock trees, routing, GDS, the full sign-off at either level,
-  gate-level simulation, the scan shift simulation, the four-state reset
-  simulation, flat timing across the hierarchy, IR drop and the hand-off
-  views.
-- Two mutants survive. One removes the reset term from the enable of a
-  clock gate whose registers have no reset, and one forces a count of
-  pending blocks that the request queue never reaches above 1. Both are
-  equivalent by reasoning, so no test can catch them. This was not proved.
-- The partition's detector computes every band-edge pair as it completes
-  (eight products) in place of a queue taking one pair per cycle, because
-  the queue would need about 44 entries when the detector setting changes
-  between blocks. It is the largest unit (17,100 placed cells).
+- Not finished in this pass: the partition's detailed routing, finish and
+  views; the top's clock tree, routing and GDS; `signoff run` in full at
+  either level; gate-level simulation; flat timing on routed netlists; IR
+  drop; the hand-off views. No signoff/pending file exists yet, because no
+  full run has been made.
+- Global-route parasitics read the partition about 100 ps worse than the
+  placement estimate, from detours in the middle band between the buffer
+  SRAM stacks (runs/band_backend.rst). Repair at global route recovers to
+  -31.4 ps.
+- The top's placement leaves many long wires over the 150 ps slew set for
+  the top's nets, and flat timing with estimated wires shows cfg_addr
+  arriving at u_band1 at about 600 ps against the partition's 300 ps
+  budget. The top's shares of the partition's port budgets are reported by
+  `flow/tsa_top/budgets.tcl` but are not yet met on the far partitions.
+- The reset synchronizer's last stage drives the four partitions' rst_n pins
+  from the splitter column; at global route it is among the worst top paths
+  (-81 ps in a scratch run). A copy of the last stage per partition was not
+  made, since copies of a synchronizer's last stage can disagree by a cycle.
+- Two mutants survive in the draw of all modules (a reset term in a clock
+  gate enable, and a bit of the request-pending count that never reaches
+  3), and one in the control draw (an inverted bit of the stored wrap flag,
+  which flips back every other update). All are equivalent by reasoning,
+  not proved.
+- The scan shift simulation uses own flip-flop and clock gate models
+  written from the Liberty functions, because the kit's models pass data
+  through two flops in one edge behind a clock tree in zero-delay
+  simulation. Capture mode is not simulated.
+- The phase table's quadrants 1 and 2 cannot be reached, because
+  |tau (k - 64)| stays below 2^23; their fold logic is covered only by the
+  table tests.
 - The locked planned sizes (54,000 cells for the partition, 30,000 for the
   top) are twice the requirements' estimates of 27,000 and 15,000.
 - The top's localparam COEF_WIDTH, which IDENT reports, must equal the
   partition's default by hand, since the partitions take no override.
-- `flow/tsa_top/` holds its own copies of the level makefile and of the
-  synthesis script, which differ from the common ones in a few lines.
 - The band table queue cannot overflow under the feed rules, so
   STATUS.table_lost is not reached from the ports.
-- The worst placed paths are the partition's rst_n path to its output
-  register, the detector's cross products and, at the top, the reset to
-  the far partitions (runs/top_reset_path.rst). All slack so far uses
-  ideal clocks.
-- The partition's port budgets are not yet met by the top's measured
-  shares on the far partitions (placed top, ideal clocks; latest arrival at
-  the pin for inputs, the top's part of the cycle for outputs, in ps):
-
-  | Ports | u_band0 | u_band1 | u_band2 | u_band3 | Partition budget |
-  |---|---|---|---|---|---|
-  | feed_* | 245 | 553 | 295 | 511 | 300 |
-  | cfg_* | 345 | 709 | 384 | 651 | 300 |
-  | rst_n | 355 | 597 | 281 | 472 | 500 |
-  | rsp_* | 278 | 489 | 290 | 536 | 400 |
-  | out_* | 659 | 405 | 658 | 405 | 600 |
-
-  The top passes at placement only because the partition has slack inside.
-  A scratch estimate after global routing, outside the flow, gave -88 ps
-  on the top, mostly on the crossbar's bank and lane selects, which drive
-  512 loads each. Register duplication there and budgets set from this
-  table are the next changes.
-- The partition flow does not repeat exactly. Run C3 (commit c856260, the
-  same partition code and settings as C2, 8 threads) placed the partition
-  at -28.8 ps and TNS -2,340 ps, with max slew misses of up to 48 ps on
-  cloned cells, against -7.8 ps in C2; the top placed at -1.2 ps. Both are
-  within the -45 ps target, and the cause is not found yet.
-- The 64x256 check runs on the partition's netlist only. The top's
-  netlist and the final netlists are not checked yet.
+- The SRAM views that sign-off reads are run-time copies without their own
+  power tables (`scripts/strip_liberty_power.py`), so that the
+  specification's 1.6 mW per macro is counted once for IR.
