@@ -73,3 +73,8 @@ Stage (B5)    Setup WNS   Setup TNS    Hold WNS    Hold WNS
 clock tree    -22.4       -378         17.4        9.0
 global route  -31.4       -844         24.0        9.0
 ============  ==========  ===========  ==========  ==========
+
+The first detailed routing from B5 ended its first iteration with 9,855
+violations after about 25 minutes and was stopped in its second, which
+made no visible progress in 20 minutes. The partition has no routed
+database yet, so no GDS, views or sign-off of this pass.

@@ -18,3 +18,6 @@ B2,4140b70 with the flow before 173aff8,tsa_band,placement,-7.4,-85.2,4.1,,,,420
 B4,4140b70 with the flow before 173aff8,tsa_band,placement,-6.1,-84.4,,,,,,,SRAMs moved onto the M4 tracks
 B4,4140b70 with the flow before 173aff8,tsa_band,cts,-22.4,-378,9.0,,,6559,47584,48.4,2402 hold buffers; SRAM clock pins on the register tree
 B5,173aff8,tsa_band,global route,-31.4,-844.5,9.0,0,,6665,48526,48.9,layer adjustments M2 0.45 M3 0.3 M4 0.05 M5 0.05; -114.4 before repair
+T2,4140b70 with the flow before 173aff8,tsa_top,placement,-43.9,-199,2.6,,,,19509,,views of placed partition B4; cfg_addr to u_band1 at 422 ps
+T3,173aff8,tsa_top,placement,0.0,0.0,-4.7,,,,22796,,150 ps slew limit on top nets; 354 slew misses on wires across u_band1 and u_band3
+T3,173aff8,tsa_top,cts,-128.9,-882.2,9.9,,,,,,clock-tree views of partition B4; hand-built partition branch; 366 slew misses

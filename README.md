@@ -34,7 +34,7 @@ taken. Nothing is signed off yet.
 | coverage, mutants | 98.9% lines, 98.7% branches; 28 of 30 and 19 of 20 mutants |
 | second review cases S1 to S5 | S1, S4 fixed in the RTL; S5 fixed in the specification; S2, S3 already handled |
 | tsa_band back end | global route without overflow (B5); detailed route, finish and views not finished |
-| tsa_top back end | placed on the partition's clock-tree views; clock tree and routing not finished |
+| tsa_top back end | clock tree built on the partition's clock-tree views (run T3); routing not reached |
 | full `signoff run` of either level | not run |
 | own sign-off scripts and `make signoff` | written, each fails on its bad input in CI; not run on routed layouts |
 | hand-off views (`make handoff`) | written, not run |
@@ -61,6 +61,7 @@ their records in `runs/`.
 | no 64x256 instance | none in any netlist | none in either synthesized netlist | CI |
 | partition setup slack | 0 at SS after routing | -31.4 ps, TNS -844 ps at global route | B5 |
 | partition hold slack | 0 at FF after routing | +9.0 ps at global route | B5 |
+| top setup slack | 0 at SS after routing | -128.9 ps, TNS -882 ps after the clock tree, 366 slew misses | T3 |
 | partition cells | about 27,000 (estimate) | 38,713 synthesized | S5 |
 | SLVT share | at most 25% of cells | 2.8% in the partition, 0.9% at the top (placed) | placement before B1 |
 | partition utilization | 54% on the final layout | 48.9% at global route (48,526 cells with taps) | B5 |
@@ -146,7 +147,7 @@ Results on placed layouts (CHECK_STAGE=place):
 
 | Check | Layouts | Result |
 |---|---|---|
-| scan shift | partition B4, top placed at 09:28 on the partition's clock-tree views | PASS, 4 chains of 1,383 flops (5,532) and 8 chains of 3,034 (24,272), inverting |
+| scan shift | partition B4 and top T3, placed | PASS, 4 chains of 1,383 flops (5,532) and 8 chains of 3,034 (24,272), inverting |
 | four-state reset | RTL and both synthesized netlists | PASS |
 | physical | placements before B1 | PASS at both levels (SLVT 2.8% and 0.9%, utilization 44.3%) |
 | flat timing | placements before B1, estimated wires | FAIL, -162 ps at SS on cfg_addr into u_band1 |
@@ -159,6 +160,9 @@ Results on placed layouts (CHECK_STAGE=place):
   either level; gate-level simulation; flat timing on routed netlists; IR
   drop; the hand-off views. No signoff/pending file exists yet, because no
   full run has been made.
+- The first detailed routing of the partition (from B5) ended its first
+  iteration with 9,855 violations and was stopped in its second, which
+  made no visible progress in 20 minutes. The cause is not found yet.
 - Global-route parasitics read the partition about 100 ps worse than the
   placement estimate, from detours in the middle band between the buffer
   SRAM stacks (runs/band_backend.rst). Repair at global route recovers to
