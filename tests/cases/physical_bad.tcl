@@ -22,6 +22,7 @@ if {[$block getName] eq "tsa_band"} {
         set name [[$inst getMaster] getName]
         if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem]} continue
         if {[string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name]} continue
+        if {[$inst isDoNotTouch]} continue
         if {[incr count] % 5 >= 2} continue
         set twin [$db findMaster ${stem}SL]
         if {$twin ne "NULL" && [$inst swapMaster $twin]} {
