@@ -42,7 +42,7 @@ taken. Nothing is signed off yet.
 A clean-clone CI run of afee1d0 took 41 minutes and passed 15 of its 16
 steps. The own checks' self-test failed because its bad-input generator
 tried to swap a port buffer that the flow now marks dont_touch. The
-generator skips such cells from 6a9486d's successor on, and that step then
+generator skips such cells from 56a77e4 on, and that step then
 passed on the same CI build. The full CI was not repeated after the fix.
 
 ### RTL freeze
