@@ -30,7 +30,7 @@ taken. Nothing is signed off yet.
 |---|---|
 | specification, plan, review tables | `doc/interface.rst`, `doc/plan.rst`, `doc/design_review.rst` (R1 to R12, S1 to S5) |
 | RTL of both levels, full size | frozen at 4140b70, COEF_WIDTH 10 |
-| reference model and testbench (12 runs, 18 tests) | all pass |
+| reference model and testbench (12 runs, 17 tests) | all pass |
 | coverage, mutants | 98.9% lines, 98.7% branches; 28 of 30 and 19 of 20 mutants |
 | second review cases S1 to S5 | S1, S4 fixed in the RTL; S5 fixed in the specification; S2, S3 already handled |
 | tsa_band back end | global route without overflow (B5); detailed route, finish and views not finished |
