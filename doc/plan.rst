@@ -364,10 +364,19 @@ The first synthesis gave about 45% more cells than the estimate (runs
 record, Partition size at the first synthesis). The first placement had
 6,641 um² of standard cells, so the core was set from
 (6,641 x 1.15 + 2,849) / 0.54 = 19,419 um² to 179.118 x 108.540 um, which
-is whole rows and sites. The top outline follows from the same rule with
-these partitions: a core of 438.5 x 227.6 um and a die of
-440.6 x 229.8 um, 1.92 times as wide as tall. The splitter column, the
-gap, the channels and the east strip keep their planned widths.
+is whole rows and sites.
+
+That core did not route. Its signals have only M2 to M5, and the four band
+buffer SRAMs cover 86.4 um of the west edge, so the west pins' nets, the
+write data and the feed registers all pass through the 22.1 um band between
+the two SRAM stacks. Global routing needed light layer adjustments to show
+no overflow there, and detailed routing then stalled (runs record,
+Partition back end). The core is now 201.204 x 116.100 um (23,360 um²),
+which keeps w = 2h - 31 and widens that band to 29.7 um. At global route
+the utilization is 40.8%, under the 54% target, and detailed routing
+converges (runs B7 and B10). The top outline follows from the same rule: a
+die of 484.8 x 244.9 um, 1.98 times as wide as tall. The splitter column,
+the gap, the channels and the east strip keep their planned widths.
 
 Top
 ~~~

@@ -78,3 +78,49 @@ The first detailed routing from B5 ended its first iteration with 9,855
 violations after about 25 minutes and was stopped in its second, which
 made no visible progress in 20 minutes. The partition has no routed
 database yet, so no GDS, views or sign-off of this pass.
+
+Partition back end, second pass
+===============================
+
+Runs B6 to B10 took the same RTL (commit 4140b70) from synthesis with the
+flow of this pass, at 8 threads, from an empty build folder. Synthesis
+gave the same netlist as B5 (38,713 cells).
+
+Core size
+---------
+
+Global routing of B5 showed no overflow only because M4 and M5 carried
+adjustments of 0.05, which left the detailed router to find the tracks
+that the middle band lacked. In the congestion map of B6 (B5's core, M3 at
+0.5) the band between the two buffer SRAM stacks is red across the whole
+width of the core, and the placer had left the north-east and south-east
+corners nearly empty. Every net of the west pins behind the SRAM stacks,
+the write data and the feed registers share that band, and on M2 to M5
+there is no horizontal layer over an SRAM. The core was therefore made
+taller, so that the band widens, and two densities were tried.
+
+=====  =================  ========  ========  ==========  =============  ==========================
+Run    Core (um)          Density   Band (um) CTS WNS     GR WNS (ps)    Detailed route
+                                              slow (ps)
+=====  =================  ========  ========  ==========  =============  ==========================
+B6     179.118 x 108.540  0.58      22.1      -26.5       -136 before    not started
+                                                          repair
+B7     179.118 x 129.870  0.58      43.5      -1.2        -5.2           49 violations in the fifth
+                                                                         iteration, then killed
+B8     179.118 x 129.870  0.48      43.5      stopped in the clock tree
+B9     201.204 x 116.100  0.48      29.7      -96.0       not run
+B10    201.204 x 116.100  0.58      29.7      -1.5        -8.1           see below
+=====  =================  ========  ========  ==========  =============  ==========================
+
+B7 routed (9,511, 1,322, 742, 100 and 49 violations after the first five
+iterations) but its outline would be 1.62 times as wide as tall, against
+the requirement of about twice. B9 and B10 keep w = 2h - 31, so the block
+stays 2:1. At a density of 0.48 (B9) the placer spread the logic over the
+whole core, and rst_n from the west pins to the output registers on the
+east edge missed by 96 ps. At 0.58 (B10) the logic stays near the middle
+band and the clock tree met -1.5 ps.
+
+B7 was killed by the kernel's out-of-memory handler while three detailed
+routes ran side by side (19.4 GB peak for B7 alone, 17 GB for B10 in its
+first iteration). Detailed routes of the partition now run one at a time.
+

@@ -62,8 +62,8 @@ check-flat-sta: $(FLAT_INPUTS)
 
 # planned outlines and limits of each level
 PHYSICAL_STAGE ?= final
-PHYSICAL_tsa_band = PLAN_CORE="179.118 108.540" UTIL_LIMIT=54 WEST_OUTPUTS="rsp_* reply_ready"
-PHYSICAL_tsa_top = PLAN_CORE="438.5 227.6" PLAN_DIE="440.6 229.8" CHANNEL_LIMIT=12 M7_RESERVED_EVERY=3
+PHYSICAL_tsa_band = PLAN_CORE="201.204 116.100" UTIL_LIMIT=54 WEST_OUTPUTS="rsp_* reply_ready"
+PHYSICAL_tsa_top = PLAN_CORE="482.6 242.7" PLAN_DIE="484.8 244.9" CHANNEL_LIMIT=12 M7_RESERVED_EVERY=3
 PHYSICAL_CHECK = SLVT_LIMIT=25 $(CHECK_OPENROAD) scripts/check_physical.tcl
 
 check-physical:

@@ -128,3 +128,115 @@ proc driver_of {net} {
     }
     error "clock: [$net getName] has no driving cell"
 }
+
+# Tree nets whose pins lie on both sides of a macro, level with it, are routed around it on M4 and M5
+# (160 um for a 22 um leaf, 227 ps of slew). The pins beyond the macro, seen from the driver, move to a
+# copy of the driving buffer placed among them and fed from the same net.
+proc split_straddling_clock_nets {} {
+    set block [ord::get_db_block]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros [$inst getBBox]
+        }
+    }
+    set split 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
+        set driver [driver_iterm $net]
+        if {$driver eq "NULL" || ![is_tree_cell [$driver getInst]]} continue
+        lassign [iterm_center $driver] driver_x
+        foreach macro $macros {
+            set far {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] ne "INPUT"} continue
+                lassign [iterm_center $iterm] x y
+                if {$y <= [$macro yMin] || $y >= [$macro yMax]} continue
+                if {$driver_x < [$macro xMin] && $x > [$macro xMax] || $driver_x > [$macro xMax] && $x < [$macro xMin]} {
+                    lappend far $iterm
+                }
+            }
+            if {![llength $far]} continue
+            set buffer_inst [$driver getInst]
+            set copy [odb::dbInst_create $block [$buffer_inst getMaster] [$buffer_inst getName]_far$split]
+            set copy_net [odb::dbNet_create $block [$net getName]_far$split]
+            $copy_net setSigType CLOCK
+            [$copy findITerm A] connect [[$buffer_inst findITerm A] getNet]
+            [$copy findITerm Y] connect $copy_net
+            set sum_x 0
+            set sum_y 0
+            foreach iterm $far {
+                lassign [iterm_center $iterm] x y
+                incr sum_x $x
+                incr sum_y $y
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+            $copy setPlacementStatus PLACED
+            puts "clock: [llength $far] pins of [$net getName] beyond a macro moved to [$copy getName]"
+            incr split
+            break
+        }
+    }
+    return $split
+}
+
+proc driver_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc iterm_center {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# clock arrival at the registers on port paths against the mean over all registers, late arrivals at the
+# slow corner and early ones at the fast corner
+proc report_port_registers {file} {
+    set registers {}
+    foreach path [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 100000 \
+            -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        lappend registers [get_cells -quiet -of_objects [get_property $path endpoint]]
+    }
+    foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+            -endpoint_path_count 100] {
+        lappend registers [get_cells -quiet -of_objects [get_property $path startpoint]]
+    }
+    set pins [dict create]
+    foreach cell $registers {
+        if {[llength $cell] && ![string match ICG* [get_property $cell ref_name]]} {
+            set pin [get_pins -quiet [get_full_name $cell]/CLK]
+            if {[llength $pin]} {
+                dict set pins [get_full_name $pin] $pin
+            }
+        }
+    }
+    set all {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend all $pin
+        }
+    }
+    set out [open $file a]
+    foreach {scene property} {slow arrival_max_rise fast arrival_min_rise} {
+        set total 0.0
+        foreach pin $all {
+            set total [expr {$total + [get_property $pin $property]}]
+        }
+        set mean [expr {$total / [llength $all]}]
+        set offsets {}
+        dict for {name pin} $pins {
+            lappend offsets [expr {[get_property $pin $property] - $mean}]
+        }
+        set offsets [lsort -real $offsets]
+        puts $out [format "%s: mean register clock latency %.1f ps; %d port registers from %+.1f to %+.1f ps of it" \
+            $scene $mean [llength $offsets] [lindex $offsets 0] [lindex $offsets end]]
+    }
+    close $out
+}

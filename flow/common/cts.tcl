@@ -25,6 +25,7 @@ clock_tree_synthesis -buf_list [base_cell $::env(CLOCK_BUFFER)] -root_buf [base_
 foreach line [attach_macro_clocks $detached] {
     puts "clock: $line"
 }
+split_straddling_clock_nets
 report_cts
 
 # The SDC drives clk with a BUFx2 like every input, and the root buffer stands amid the sinks, 80 um
@@ -59,6 +60,7 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 report_corner_timing $stage_dir/cts_timing.rpt
 report_clock_tree $stage_dir/cts_clock.rpt
+report_port_registers $stage_dir/cts_clock.rpt
 report_path_classes $stage_dir/cts_paths.rpt
 report_cells $stage_dir/cts_cells.rpt
 

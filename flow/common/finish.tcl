@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common/session.tcl
 source $::env(FLOW_DIR)/common/floorplan.tcl
 source $::env(FLOW_DIR)/common/report.tcl
+source $::env(FLOW_DIR)/common/clock.tcl
 
 set ::clock_tree_built 1
 open_stage route
@@ -45,5 +46,6 @@ foreach scene [sta::scenes] {
 read_sdc $::env(SDC_FILE)
 report_corner_timing $stage_dir/final_timing.rpt
 report_clock_tree $stage_dir/final_clock.rpt
+report_port_registers $stage_dir/final_clock.rpt
 report_path_classes $stage_dir/final_paths.rpt
 report_cells $stage_dir/final_cells.rpt

@@ -1,13 +1,15 @@
 source $::env(FLOW_DIR)/common/session.tcl
 source $::env(FLOW_DIR)/common/floorplan.tcl
 source $::env(FLOW_DIR)/common/report.tcl
+source $::env(FLOW_DIR)/common/clock.tcl
 
 set ::clock_tree_built 1
 open_stage cts
 
 # Layer adjustments of this stage. A flat 0.25 left 38 % of the demand on M2, where the cell pins are
-# reached, and 5 % on M5. Heavier on M2 and M3 and light on M4 and M5, the partition's middle band and
-# the SRAM pin fronts routed without overflow; at 0.2 on M4 they kept 67 overflowing tracks.
+# reached, and 5 % on M5, and detailed routing then stalled on M2 and M3. Heavier on M2 and M3 and light
+# on M4 and M5, the partition's middle band and the SRAM pin fronts routed without overflow; at 0.2 on
+# M4 they kept 67 overflowing tracks.
 foreach {layer adjustment} $::env(GLOBAL_ROUTE_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -63,6 +65,7 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -global_routing
 report_corner_timing $stage_dir/global_route_timing.rpt
 report_clock_tree $stage_dir/global_route_clock.rpt
+report_port_registers $stage_dir/global_route_clock.rpt
 report_path_classes $stage_dir/global_route_paths.rpt
 report_cells $stage_dir/global_route_cells.rpt
 check_antennas -report_file $stage_dir/global_route_antennas.rpt

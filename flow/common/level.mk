@@ -1,7 +1,8 @@
 include flow/$(LEVEL)/config.mk
 
 STAGE_DIR ?= build/$(LEVEL)
-THREADS = 8
+THREADS ?= 8
+ROUTE_DRC_LIMIT ?= 0
 FLOW_DIR = flow
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = build/platform/asap7
@@ -101,7 +102,7 @@ $(STAGE_DIR)/cts.odb: $(STAGE_DIR)/cts.key $(STAGE_DIR)/place.odb
 # global routing and repair on its wires
 $(STAGE_DIR)/global_route.key: $(STAGE_DIR)/cts.key FORCE
 	@$(call KEY,$(SESSION_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS)) $@ $< $(SESSION_FILES) \
-	    flow/common/global_route.tcl $(REPORT_FILES)
+	    flow/common/global_route.tcl flow/common/clock.tcl $(REPORT_FILES)
 
 $(STAGE_DIR)/global_route.odb: $(STAGE_DIR)/global_route.key $(STAGE_DIR)/cts.odb
 	$(OPENROAD) flow/common/global_route.tcl 2>&1 | tee $(STAGE_DIR)/global_route.log
@@ -116,7 +117,7 @@ $(STAGE_DIR)/route.odb: $(STAGE_DIR)/route.key $(STAGE_DIR)/global_route.odb
 # fill, final database, netlist, parasitics, layout and picture
 $(STAGE_DIR)/finish.key: $(STAGE_DIR)/route.key FORCE
 	@$(call KEY,$(SESSION_SETTINGS) SPEF_CORNERS BLOCK_GDS) $@ $< $(SESSION_FILES) \
-	    flow/common/finish.tcl $(REPORT_FILES) flow/common/gds.py flow/common/layout_image.py $(BLOCK_GDS)
+	    flow/common/finish.tcl flow/common/clock.tcl $(REPORT_FILES) flow/common/gds.py flow/common/layout_image.py $(BLOCK_GDS)
 
 $(STAGE_DIR)/final.odb: $(STAGE_DIR)/finish.key $(STAGE_DIR)/route.odb
 	$(OPENROAD) flow/common/finish.tcl 2>&1 | tee $(STAGE_DIR)/finish.log
