@@ -55,3 +55,56 @@ T3 cts     -128.9      -882         24.5        9.9         366
 =========  ==========  ===========  ==========  ==========  =============
 
 Routing, GDS and the top's sign-off were not reached in this pass.
+
+
+Top back end, second pass
+=========================
+
+Runs T4 to T6 took ``tsa_top`` through global routing on the clock-tree
+views of the partition, at 4 threads, with the flow of this pass. T4 and
+T5 used the views of B7, T6 those of B10, whose shape the top keeps.
+
+Crossings
+---------
+
+Repair buffered the long nets across a partition only in the channels, and
+the detours between those buffers took 350 to 550 ps. Each net that
+crosses a partition now gets one BUFx12f at the driving end of its
+crossing, level with its partition pin, and no repair on the wire across
+(621 pins in T6). In T4 the buffer of every net from ``u_band1`` and
+``u_band3`` back to the splitter stood at the far end, so the partition's
+output drove the whole crossing:
+
+::
+
+    u_band1/rsp_data[18] (tsa_band)      cap 43.8 fF  slew 150.5 ps
+    crossing_buffer285/A (BUFx12f)                    slew 301.3 ps
+
+In T5 those buffers stand in the channel beside the driving partition.
+
+=====  ==========  ==========  ==========  ==========  =============
+Run    Setup WNS   Setup TNS   Hold WNS    Hold WNS    Slew misses
+       slow (ps)   slow (ps)   slow (ps)   fast (ps)   (150 ps)
+=====  ==========  ==========  ==========  ==========  =============
+T4 GR  38.8        0           27.6        7.2         246
+T5 GR  25.7        0           27.9        7.5         106
+T6 GR  51.6        0           28.1        10.0        345
+=====  ==========  ==========  ==========  ==========  =============
+
+The 150 ps limit is the flow's own, set so that repair keeps partition
+inputs near the slews of their budgets. In T6 the worst are partition
+inputs at the far end of a 203 um crossing (309 ps at
+``u_band1/feed_y[15]``) and output port buffers (284 ps), under the 320 ps
+of the cell Liberty. The partition views set no limit on their pins.
+
+Clock tree
+----------
+
+The top's registers are clocked 50 ps ahead of the partitions' registers
+(TOP_CLOCK_LEAD), whose budgets on inputs are the tighter ones, and the
+SRAMs take their own branch tapped from the delay chain 80 ps ahead of the
+top's registers (SRAM_CLOCK_LEAD), since their inputs need 50 ps of hold.
+In T6 the chain held 13 buffers of about 21 ps, the top's registers had a
+mean arrival of 529.6 ps against 569.1 ps for the partitions' registers
+(a lead of 39.5 ps, the nearest whole buffer), and the SRAMs 443.9 ps.
+

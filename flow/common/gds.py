@@ -41,7 +41,7 @@ for path in cell_gds:
 library_cells = set(cell.name for cell in layout.each_cell()) - {design}
 
 # A block's own cells (its vias) may share a name with this level's, so they are renamed before its
-# layout overwrites the empty block cell; its library cells are the same as this level's.
+# layout overwrites the empty block cell; its library cells and macros are the same as this level's.
 overwrite = pya.LoadLayoutOptions()
 overwrite.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 for block, path in zip(blocks, block_gds):
@@ -51,7 +51,7 @@ for block, path in zip(blocks, block_gds):
         errors.append("%s has no cell %s" % (path, block))
         continue
     for cell in source.each_cell():
-        if cell.name != block and cell.name not in library_cells:
+        if cell.name != block and cell.name not in library_cells and cell.name not in macros:
             cell.name = block + "_" + cell.name
     with tempfile.TemporaryDirectory() as scratch:
         renamed = os.path.join(scratch, block + ".gds")

@@ -6,10 +6,10 @@ HANDOFF_CORNERS = slow typical fast
 # layout, abstract, timing views, routed netlist, parasitics and mode constraints of each level
 handoff: handoff-band handoff-top
 
-# the partition's views are the ones the top was built on, written from its final database
+# the partition's views from its final database
 handoff-band: band-finish
-	$(ABSTRACT_MAKE) views ABSTRACT_SOURCE=final
-	$(call copy_views,tsa_band,build/tsa_band,build/tsa_top/abstract)
+	$(LEVEL_MAKE) LEVEL=tsa_band views
+	$(call copy_views,tsa_band,build/tsa_band,build/tsa_band/views)
 
 handoff-top: top-finish top-views
 	$(call copy_views,tsa_top,build/tsa_top,build/tsa_top/views)

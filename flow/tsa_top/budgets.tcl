@@ -59,17 +59,6 @@ proc setup_uncertainty {sdc} {
     return $uncertainty
 }
 
-# the partition's register clock from its slow view: the arrival that the tree builder balances to
-proc clock_tree_delay {lib} {
-    set in [open $lib]
-    set text [read $in]
-    close $in
-    if {![regexp {timing_type\s*:\s*max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\);\s*\}\s*cell_fall\(scalar\)\s*\{\s*values\("([0-9.]+)"\);} \
-            $text -> rise fall]} {
-        return 0.0
-    }
-    return [expr {($rise + $fall) / 2.0}]
-}
 
 proc worst_arrival {pin} {
     set vertex [lindex [$pin vertices] 0]
@@ -86,8 +75,10 @@ proc worst_arrival {pin} {
 set block_name [lindex $::env(BLOCKS) 0]
 set budgets [partition_budgets constraints/${block_name}_func.sdc]
 set uncertainty [setup_uncertainty $::env(SDC_FILE)]
-set period [get_property [lindex [all_clocks] 0] period]
-set tree [expr {$::clock_tree_built ? [clock_tree_delay $::env(BLOCK_VIEW_DIR)/${block_name}_slow.lib] : 0.0}]
+set clock [lindex [all_clocks] 0]
+set period [get_property $clock period]
+source $::env(FLOW_DIR)/tsa_top/cts_hooks.tcl
+set tree [expr {$::clock_tree_built ? [partition_clock_tree] : 0.0}]
 sta::worst_slack_cmd max
 
 # Top share of each port class, as the partition's budgets count it. An input's share is its arrival
@@ -97,7 +88,15 @@ set out [open $stage_dir/${stage}_budgets.rpt w]
 puts $out [format "stage %s, clock period %.1f ps, setup uncertainty %.1f ps, partition clock tree %.1f ps" \
     $stage $period $uncertainty $tree]
 if {$::clock_tree_built} {
-    puts $out [format "top registers: mean clock arrival %.1f ps (slow)" [mean_clock_arrival [lindex [all_clocks] 0] slow]]
+    lassign [::clock_arrival::measure $clock] name pins means
+    foreach corner [dict keys $means] {
+        set arrivals {}
+        dict for {pin corners} $pins {
+            lappend arrivals [ps [dict get $corners $corner]]
+        }
+        puts $out [format "top registers (%s): clock arrival %.1f to %.1f ps, mean %.1f ps" $corner \
+            [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [ps [dict get $means $corner]]]
+    }
 }
 set over 0
 set rows {}
@@ -105,7 +104,8 @@ foreach inst [instances_of $block_name] {
     set name [$inst getName]
     set reference $tree
     if {$::clock_tree_built} {
-        set pin_arrival [worst_arrival [get_pins $name/clk]]
+        set vertex [lindex [[get_pins $name/clk] vertices] 0]
+        set pin_arrival [ps [dict get [::clock_arrival::at_vertex $vertex rise 1] [get_name $clock] slow]]
         set reference [expr {$reference + $pin_arrival}]
         puts $out [format "%s: clock pin %.1f ps, registers %.1f ps" $name $pin_arrival $reference]
     }

@@ -7,6 +7,7 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 SDC_FILE = constraints/tsa_top_func.sdc
 MODE_SDC_FILES = constraints/tsa_top_func.sdc constraints/tsa_top_shift.sdc
 FREE_PORTS = scan_en test_mode
+THREADS = 4
 
 # hardened partition
 BLOCKS = tsa_band
@@ -50,7 +51,9 @@ PLACE_SETTINGS = SETUP_MARGIN MAX_FANOUT
 CLOCK_LAYER = M5
 CLOCK_BUFFER = BUFx12
 HOLD_MARGIN = 10
-CTS_SETTINGS = CLOCK_LAYER CLOCK_BUFFER HOLD_MARGIN
+TOP_CLOCK_LEAD = 50
+SRAM_CLOCK_LEAD = 80
+CTS_SETTINGS = CLOCK_LAYER CLOCK_BUFFER HOLD_MARGIN TOP_CLOCK_LEAD SRAM_CLOCK_LEAD
 
 # routing: signals on M2 to M7, M8 and M9 carry power
 MAX_ROUTING_LAYER = M7

@@ -1,6 +1,6 @@
-# The tree builder puts clock gates on the tree that it builds for blocks with an insertion delay, and
-# left the gated registers 50 ps from the others. The partitions stay off the tree while it is built
-# and get a branch of their own afterwards.
+# With the partitions on the clock net, the tree builder built one tree for them and the clock gates and
+# another for the ungated flops, and hold repair then ran out of buffers (RSZ-0060). The partitions stay
+# off the net while the tree is built and get a branch of their own afterwards.
 proc before_clock_tree {} {
     set ::partition_clocks [detach_macro_clocks $::env(BLOCKS)]
 }
@@ -8,6 +8,9 @@ proc before_clock_tree {} {
 proc after_clock_tree {} {
     set block [ord::get_db_block]
     set port_net [[$block findBTerm clk] getNet]
+    set ::clock_tree_built 1
+    read_constraints
+    align_register_tree
     set tree_roots [$port_net getITerms]
 
     # Partition branch, an H from a root buffer at the clk pin: one buffer amid the partition array
@@ -45,34 +48,19 @@ proc after_clock_tree {} {
     set pin [[$block findBTerm clk] getBBox]
     set partition_roots [list [clock_buffer partition_clock_root_buffer $port_net $root_net [list [$pin xMin] [$pin yMin]]]]
 
-    # The SRAM inputs need 50 ps of hold, and their read and write paths have time to spare. Each SRAM
-    # is clocked from two tree levels above its neighbours, which saves most of the hold buffers.
-    foreach inst [$block getInsts] {
-        if {![string match macro_clock_buffer* [$inst getName]]} continue
-        set input [$inst findITerm A]
-        set net [$input getNet]
-        foreach level {1 2} {
-            set driver [driver_of $net]
-            set upper [[$driver findITerm A] getNet]
-            if {![is_tree_cell $driver] || [llength [$upper getBTerms]]} break
-            set net $upper
-        }
-        $input disconnect
-        $input connect $net
-    }
-
-    # Delay ahead of the top's tree or the partition branch, so that the top's registers are clocked
-    # with the partitions' registers, whose latency inside is the views' clock tree path.
-    set ::clock_tree_built 1
+    # Delay buffers ahead of the top's tree or of the partition branch, until the top's registers are
+    # clocked TOP_CLOCK_LEAD before the partitions' registers, whose latency inside is the views' clock
+    # tree path. The lead goes to the partition inputs, whose budgets are the tighter ones.
     read_constraints
     set inside [partition_clock_tree]
     set chain {}
     set tail $port_net
+    set pin [[$block findBTerm clk] getBBox]
     for {set round 0} {$round < 5} {incr round} {
         estimate_parasitics -placement
-        set top [mean_clock_arrival core_clk slow]
+        set top [mean_clock_arrival [clock_name] slow]
         set partitions [expr {[partition_clock_arrival slow] + $inside}]
-        set late [expr {$partitions - $top}]
+        set late [expr {$partitions - $::env(TOP_CLOCK_LEAD) - $top}]
         puts [format "clock: top registers %.1f ps, partition registers %.1f ps, %d delay buffers" \
             $top $partitions [llength $chain]]
         if {$round == 0} {
@@ -94,11 +82,139 @@ proc after_clock_tree {} {
                 $iterm disconnect
                 $iterm connect $net
             }
-            set pin [[$block findBTerm clk] getBBox]
             lappend chain [clock_buffer clock_delay_buffer[llength $chain] $tail $net [list [$pin xMin] [$pin yMin]]]
             set tail $net
         }
     }
+    if {[llength $chain] && $roots eq $tree_roots} {
+        sram_branch [lmap input $chain {[[$input getInst] findITerm Y] getNet}] $stage
+    }
+}
+
+# The SRAM inputs need 50 ps of hold, and the SRAMs' read and write paths have time to spare. The SRAMs
+# get a branch of their own from the delay chain, tapped SRAM_CLOCK_LEAD ahead of the top's registers:
+# a root buffer at the clk pin and one buffer for each SRAM column, level with the middle of its pins.
+proc sram_branch {taps stage} {
+    set block [ord::get_db_block]
+    set columns {}
+    foreach inst [$block getInsts] {
+        if {[string match macro_clock_buffer* [$inst getName]]} {
+            dict lappend columns [lindex [$inst getLocation] 0] [$inst findITerm A]
+        }
+    }
+    set middle_net [odb::dbNet_create $block sram_clock]
+    $middle_net setSigType CLOCK
+    set index 0
+    dict for {x inputs} $columns {
+        set net [odb::dbNet_create $block sram_clock_column$index]
+        $net setSigType CLOCK
+        set y 0
+        foreach input $inputs {
+            $input disconnect
+            $input connect $net
+            set y [expr {$y + [lindex [[$input getInst] getLocation] 1]}]
+        }
+        clock_buffer sram_clock_column_buffer$index $middle_net $net [list $x [expr {$y / [llength $inputs]}]]
+        incr index
+    }
+    set pin [[$block findBTerm clk] getBBox]
+    set root [clock_buffer sram_clock_root_buffer [lindex $taps end] $middle_net [list [$pin xMin] [$pin yMin]]]
+
+    # move the tap up the chain by the stages that the SRAMs are late
+    estimate_parasitics -placement
+    set top [mean_clock_arrival [clock_name] slow]
+    set sram [sram_clock_arrival]
+    set count [expr {min([llength $taps] - 1, max(0, int(round(($sram - $top + $::env(SRAM_CLOCK_LEAD)) / $stage))))}]
+    set tap [lindex $taps end-$count]
+    $root disconnect
+    $root connect $tap
+    estimate_parasitics -placement
+    puts [format "clock: SRAMs on %s, %.1f ps against the top's registers at %.1f ps" \
+        [$tap getName] [sram_clock_arrival] [mean_clock_arrival [clock_name] slow]]
+}
+
+# mean rising arrival at the SRAM clock buffers' outputs, 2 um from the SRAMs, slow corner, in ps
+proc sram_clock_arrival {} {
+    set total 0.0
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match macro_clock_buffer* [$inst getName]]} {
+            set total [expr {$total + [clock_at [$inst findITerm Y]]}]
+            incr count
+        }
+    }
+    return [expr {1e12 * $total / $count}]
+}
+
+# The tree builder balances the clock gates against the ungated registers with delay buffers ahead of
+# the ungated registers' tree. Where that leaves the ungated registers late, buffers next to that tree's
+# root come out until the two groups are within half a buffer of each other.
+proc align_register_tree {} {
+    set block [ord::get_db_block]
+    set root_net [$block findNet clk_regs]
+    if {$root_net eq "NULL"} return
+    set ungated {}
+    foreach net [tree_nets $root_net] {
+        foreach sink [$net getITerms] {
+            if {[is_register_clock $sink]} {
+                dict set ungated [$sink getInst] 1
+            }
+        }
+    }
+
+    # delay buffers between the port and the root buffer of that tree, nearest the root first
+    set chain {}
+    set input [[driver_of $root_net] findITerm A]
+    while {[llength [[$input getNet] getITerms]] == 2 && ![llength [[$input getNet] getBTerms]]} {
+        set driver [driver_of [$input getNet]]
+        if {![string match delaybuf* [$driver getName]]} break
+        lappend chain $driver
+        set input [$driver findITerm A]
+    }
+    if {![llength $chain]} return
+
+    estimate_parasitics -placement
+    lassign [::clock_arrival::measure [clock_name]] name pins means
+    set sums {0.0 0.0}
+    set counts {0 0}
+    dict for {pin corners} $pins {
+        set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+        set group [dict exists $ungated $inst]
+        lset sums $group [expr {[lindex $sums $group] + [dict get $corners slow]}]
+        lset counts $group [expr {[lindex $counts $group] + 1}]
+    }
+    set late [expr {1e12 * ([lindex $sums 1] / [lindex $counts 1] - [lindex $sums 0] / [lindex $counts 0])}]
+    set first [[lindex $chain end] findITerm A]
+    set last [[driver_of $root_net] findITerm A]
+    set span [expr {1e12 * ([clock_at $last] - [clock_at $first])}]
+    set stage [expr {$span / [llength $chain]}]
+    set count [expr {min([llength $chain], int(round($late / $stage)))}]
+    puts [format "clock: ungated registers %.1f ps after the gated ones, %d of %d delay buffers of %.1f ps out" \
+        $late $count [llength $chain] $stage]
+    if {$count <= 0} return
+
+    # the root buffer takes the input of the furthest buffer taken out
+    set root_input [[driver_of $root_net] findITerm A]
+    set upstream [[[lindex $chain [expr {$count - 1}]] findITerm A] getNet]
+    $root_input disconnect
+    $root_input connect $upstream
+    foreach buffer [lrange $chain 0 [expr {$count - 1}]] {
+        set output [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+    }
+}
+
+# rising arrival at a pin, midway between early and late, slow corner, in seconds; the search is
+# brought up to date first, or pins of cells added since the last one have no arrival
+proc clock_at {iterm} {
+    sta::worst_slack_cmd max
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    return [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] [clock_name] slow]
+}
+
+proc clock_name {} {
+    return [get_name [lindex [all_clocks] 0]]
 }
 
 # buffer of the tree's kind; returns its input
@@ -124,7 +240,7 @@ proc partition_clock_arrival {corner} {
     foreach inst [instances_of [lindex $::env(BLOCKS) 0]] {
         set vertex [lindex [[get_pins [$inst getName]/clk] vertices] 0]
         set arrivals [::clock_arrival::at_vertex $vertex rise 1]
-        set total [expr {$total + [dict get $arrivals core_clk $corner]}]
+        set total [expr {$total + [dict get $arrivals [clock_name] $corner]}]
         incr count
     }
     return [sta::time_sta_ui [expr {$total / $count}]]

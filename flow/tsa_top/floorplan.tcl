@@ -111,7 +111,6 @@ proc span {low high} {
 set middle [expr {$die_height / 2}]
 set_io_pin_constraint -region left:[span 2 [expr {$middle - 6}]] -pin_names [ports_matching bin_x*]
 set_io_pin_constraint -region left:[span [expr {$middle + 6}] [expr {$die_height - 2}]] -pin_names [ports_matching bin_y*]
-set_io_pin_constraint -region left:[span [expr {$middle - 0.5}] [expr {$middle + 0.5}]] -pin_names clk
 set_io_pin_constraint -region left:[span [expr {$middle - 6}] [expr {$middle + 6}]] \
     -pin_names [ports_matching {rst_n bin_valid bin_sob bin_cfg scan_en test_mode scan_in*}]
 foreach {bands y chains} [list {0 1} $north_y {0 1 2 3} {2 3} $south_y {4 5 6 7}] {
@@ -133,7 +132,16 @@ foreach {bands y chains} [list {0 1} $north_y {0 1 2 3} {2 3} $south_y {4 5 6 7}
     set_io_pin_constraint -region right:[span [expr {$y + 0.45 * $partition_height}] [expr {$y + 0.55 * $partition_height}]] \
         -pin_names $control_pins
 }
-place_pins -hor_layers M6 -ver_layers M5
+# clk on the M6 track nearest mid-height, placed ahead of the others
+set m6_tracks [[ord::get_db_block] findTrackGrid [$tech findLayer M6]]
+set track_origin [lindex [$m6_tracks getGridY] 0]
+set track_step [expr {[lindex [$m6_tracks getGridY] 1] - $track_origin}]
+set clk_y [expr {$track_origin + $track_step * round(([dbu $middle] - $track_origin) / double($track_step))}]
+place_pin -pin_name clk -layer M6 -location [list 0 [microns $clk_y]] -pin_size {0.069 0.032} -force_to_die_boundary
+
+# Left to themselves, the pins gathered in the middle of each region, and the first global route
+# overflowed at the west edge. Six M6 tracks apart, they fill their regions.
+place_pins -hor_layers M6 -ver_layers M5 -min_distance 6 -min_distance_in_tracks
 
 # one M7 track in three stays free of block wires for the chip's routing
 set m7 [$tech findLayer M7]

@@ -31,7 +31,142 @@ proc after_global_placement {} {
     odb::dbRegion_destroy [$block findRegion splitter]
     source $::env(FLOW_DIR)/tsa_top/scan.tcl
     buffer_ports -buffer_cell [base_cell BUFx4]
+    move_input_buffers
     split_partition_ties
+    insert_crossing_buffers
+}
+
+# buffer_ports leaves the input buffers at their pins, which are over the west SRAM column, and
+# legalization packed them into the gaps between its SRAMs, where the first global route overflowed.
+# They go to the west edge of the logic channel at the height of their pins.
+proc move_input_buffers {} {
+    set channel_x 0
+    foreach sram [instances_of fakeram7_128x64] {
+        set box [$sram getBBox]
+        if {[$box xMin] < [dbu [expr {$::env(SPLITTER_WIDTH) / 2}]]} {
+            set channel_x [expr {max($channel_x, [$box xMax] + [dbu $::env(MACRO_HALO)])}]
+        }
+    }
+    set moved 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            lassign [$inst getLocation] x y
+            if {$x < $channel_x} {
+                set pin [$bterm getBBox]
+                $inst setLocation $channel_x [expr {([$pin yMin] + [$pin yMax]) / 2}]
+                incr moved
+            }
+        }
+    }
+    puts "ports: $moved input buffers moved to x [microns $channel_x]"
+}
+
+# Nets between the splitter and the east column of partitions, and from the west column to the east
+# edge, cross a partition, where no cell can stand. Repair put their buffers in the channels, and the
+# detours between them took 350 to 550 ps. Each crossing gets one buffer at its driving end instead, level
+# with its partition pin, and no repair on the wire across.
+proc insert_crossing_buffers {} {
+    set partitions [instances_of tsa_band]
+    set columns [lsort -unique -integer [lmap inst $partitions {[$inst getBBox] xMin}]]
+    set near_x [lindex $columns 0]
+    set far_x [lindex $columns end]
+    set rows {}
+    foreach inst $partitions {
+        dict set rows [[$inst getBBox] xMin],[[$inst getBBox] yMin] $inst
+    }
+    set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
+    set ::crossings 0
+    foreach inst $partitions {
+        set box [$inst getBBox]
+        if {[$box xMin] == $far_x} {
+            set near [dict get $rows $near_x,[$box yMin]]
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || $net eq $clock_net || [tie_driver $net] ne "NULL"} continue
+                if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+                if {[$iterm isInputSignal] && ![[[[driver_iterm $net] getInst] getMaster] isBlock]} {
+                    # splitter to a far partition, and to the near partition of the row on the way
+                    set loads [list $iterm]
+                    foreach other [$net getITerms] {
+                        if {[$other getInst] eq $near} {
+                            lappend loads $other
+                        }
+                    }
+                    [crossing_buffer $net $loads $near_x [pin_y $iterm] loads] setDoNotTouch 1
+                } elseif {[$iterm isOutputSignal] && [edge_of $iterm] eq "west"} {
+                    # far partition back to the splitter, driven across from the channel beside it
+                    [crossing_buffer $net [list $iterm] $far_x [pin_y $iterm] driver] setDoNotTouch 1
+                }
+            }
+        } else {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || ![$iterm isOutputSignal] || [edge_of $iterm] ne "east"} continue
+                set beyond 0
+                foreach other [$net getITerms] {
+                    if {[lindex [[$other getInst] getLocation] 0] > $far_x} {
+                        set beyond 1
+                    }
+                }
+                if {$beyond} {
+                    # west column to the east edge, across the far partition of the row
+                    crossing_buffer $net [list $iterm] $far_x [pin_y $iterm] driver
+                    $net setDoNotTouch 1
+                }
+            }
+        }
+    }
+    puts "crossings: $::crossings partition pins buffered at the driving end of their crossing"
+}
+
+# The buffer stands at the edge of a partition, level with the pin. It takes over either some loads
+# of the net or its driving pin, and returns the net between it and those pins. Only the wire is held:
+# repair_design stops (RSZ-3006) at a held buffer among the loads of a net it buffers, and
+# global_connect skips held cells.
+proc crossing_buffer {net pins edge_x y side} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster [base_cell BUFx12f]]
+    set index [incr ::crossings]
+    set buffer [odb::dbInst_create $block $master crossing_buffer$index]
+    set wire [odb::dbNet_create $block crossing$index]
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $wire
+    }
+    if {$side eq "loads"} {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $wire
+    } else {
+        [$buffer findITerm A] connect $wire
+        [$buffer findITerm Y] connect $net
+    }
+    $buffer setLocation [expr {$edge_x - [dbu 1.0] - [$master getWidth]}] $y
+    $buffer setPlacementStatus PLACED
+    return $wire
+}
+
+proc edge_of {iterm} {
+    set box [[$iterm getInst] getBBox]
+    set pin [$iterm getBBox]
+    return [expr {[$pin xMin] - [$box xMin] < [$box xMax] - [$pin xMax] ? "west" : "east"}]
+}
+
+proc driver_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "crossings: [$net getName] has no driving pin"
+}
+
+proc pin_y {iterm} {
+    set box [$iterm getBBox]
+    return [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 # Synthesis leaves one tie cell for the whole top, and the reply inputs of three partitions hang on it:

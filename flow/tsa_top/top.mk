@@ -2,9 +2,10 @@ TOP_MAKE = $(MAKE) --no-print-directory -f flow/common/level.mk LEVEL=tsa_top
 ABSTRACT_MAKE = $(MAKE) --no-print-directory -f flow/tsa_top/abstract.mk
 BUDGET_MAKE = $(MAKE) --no-print-directory -f flow/tsa_top/budgets.mk
 
-# The partition's views come from its final database once that is newer than its placement; until then
-# the placed one serves for early top work.
-ABSTRACT_SOURCE ?= $(if $(shell test build/tsa_band/final.odb -nt build/tsa_band/place.odb && echo newer),final,place)
+# The top is built on the partition's clock-tree views, so that it can start while the partition routes.
+# Until the partition has a tree (CI builds it only to placement) the placed views serve. Sign-off and
+# hand-off take the views of the final partition from build/tsa_band/views.
+ABSTRACT_SOURCE ?= $(if $(shell test build/tsa_band/cts.odb -nt build/tsa_band/place.odb && echo newer),cts,place)
 
 TOP_STAGES = top-floorplan top-pdn top-global-place top-place top-cts top-global-route top-route top-finish top-views
 .PHONY: top top-abstract top-synth $(TOP_STAGES)
