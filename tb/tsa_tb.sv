@@ -1739,6 +1739,15 @@ module tsa_tb;
     join_none
   endtask
 
+  // The design's assertions hold from the first reset on. Gate-level runs start every register at a
+  // random value or at one, so the synchronized reset can be released before any reset is applied.
+  initial begin
+    $assertoff;
+    @(negedge rst_n);
+    @(posedge rst_n);
+    $asserton;
+  end
+
   // watchdog
 
   initial begin
