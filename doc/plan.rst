@@ -374,7 +374,8 @@ no overflow there, and detailed routing then stalled (runs record,
 Partition back end). The core is now 201.204 x 116.100 um (23,360 um²),
 which keeps w = 2h - 31 and widens that band to 29.7 um. At global route
 the utilization is 40.8%, under the 54% target, and detailed routing
-converges (runs B7 and B10). The top outline follows from the same rule: a
+comes down to two misses at the corners of abutted buffer SRAMs (runs B7
+and B10). The top outline follows from the same rule: a
 die of 484.8 x 244.9 um, 1.98 times as wide as tall. The splitter column,
 the gap, the channels and the east strip keep their planned widths.
 

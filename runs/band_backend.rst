@@ -124,3 +124,65 @@ B7 was killed by the kernel's out-of-memory handler while three detailed
 routes ran side by side (19.4 GB peak for B7 alone, 17 GB for B10 in its
 first iteration). Detailed routes of the partition now run one at a time.
 
+Detailed routing of B10
+-----------------------
+
+=========  ===========
+Iteration  Violations
+=========  ===========
+0          9,681
+1          1,244
+2          862
+3          62
+4          22
+5 and 6    7
+8          2
+9 to 63    2
+=========  ===========
+
+The route took 116 minutes at 8 threads (19.9 GB peak), most of it in the
+first four iterations while other routes ran beside it. The last two
+violations never cleared:
+
+::
+
+    violation type: Metal Spacing
+        srcs: inst:u_buffer.g_macro\[0\].u_sram.u_macro net:u_buffer.g_macro\[1\].read_data\[0\]
+        bbox = (25.7680, 22.7040) - (25.7920, 22.7520) on Layer M4
+
+The buffer SRAMs of each stack abut, and ``read_data[0]`` is the lowest
+pin of the upper SRAM. The wire that leaves it on M4 runs 24 nm from the
+M4 obstruction of the SRAM below, at the pin front. No route from that
+pin avoids the corner, so the fix is a gap of a few tracks between the
+stacked SRAMs in the floorplan, which needs a new placement. For this
+pass the route stage allows the two misses (ROUTE_DRC_LIMIT) and
+sign-off lists them.
+
+Finish and sign-off
+-------------------
+
+The flow's own extraction and timing of the final database gave -1.6 ps of
+setup at the slow corner and -6.2 ps of hold at the fast corner.
+``signoff run`` of the final database (commit 2e8f105) agrees:
+
+::
+
+    fail output_setup/func/SS: -0.00156 ns (at least 0), u_output.out_x[16]$_DFF_P_/QN to out_x[16]
+    fail hold/func/FF: -0.006203 ns (at least 0), u_phase.lane_address[17]$_DFF_P_/QN to
+        u_tables.g_table[2].u_sram.u_macro/addr_in[1]; 4 of 11575 endpoints miss
+    fail port_buffers: 4 ports meet logic with no buffer or pad between: scan_out[0] ... scan_out[3]
+    fail drop/VSS: 0.55257 % (at most 0.5), 3.87 mV at macro_clock_buffer7
+
+The hold misses are at the address inputs of one table SRAM, which need
+50 ps of hold at every corner. After repair at global route the worst
+hold at the fast corner was +9.9 ps, and with extracted wires these four
+endpoints came out at -6.2 ps. The scan outputs leave the
+partition from the AND gate that holds them low outside shift, with no
+buffer after it. The VSS drop peaks at an SRAM clock buffer on the north
+edge next to the table SRAMs (116.3, 116.6 um). The first full run of
+this pass also failed gate-level simulation in all 24 runs, at time 0,
+on the block buffer's bank assertion: from random and all-ones starts
+the top's synchronized reset is already high, so the assertion judged
+random state. The bench now arms the design's assertions at the first
+reset, and gatesim passed 24 of 24.
+

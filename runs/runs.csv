@@ -21,3 +21,13 @@ B5,173aff8,tsa_band,global route,-31.4,-844.5,9.0,0,,6665,48526,48.9,layer adjus
 T2,4140b70 with the flow before 173aff8,tsa_top,placement,-43.9,-199,2.6,,,,19509,,views of placed partition B4; cfg_addr to u_band1 at 422 ps
 T3,173aff8,tsa_top,placement,0.0,0.0,-4.7,,,,22796,,150 ps slew limit on top nets; 354 slew misses on wires across u_band1 and u_band3
 T3,173aff8,tsa_top,cts,-128.9,-882.2,9.9,,,,,,clock-tree views of partition B4; hand-built partition branch; 366 slew misses
+B6,e52a0a2 with core 179.118 x 108.540,tsa_band,global route,-136.1,-14858,,0,,,,,first routing before repair; M3 adjustment 0.5; stopped
+B7,e52a0a2 with core 179.118 x 129.870,tsa_band,global route,-5.2,-18.6,9.6,0,,6655,48688,40.9,detailed route reached 49 violations in its fifth iteration and was killed out of memory
+B8,e52a0a2 with core 179.118 x 129.870 and density 0.48,tsa_band,placement,,,,,,,,,stopped in the clock tree
+B9,e52a0a2 with density 0.48,tsa_band,cts,-96.0,-6355.5,9.8,,,,,,rst_n from the west pins to the output registers on the east edge
+B10,e52a0a2,tsa_band,cts,-1.5,-3.1,3.5,,,,,,
+B10,e52a0a2,tsa_band,global route,-8.1,-31.5,9.9,0,,6682,48881,40.8,
+B10,e52a0a2,tsa_band,final,-1.6,-1.6,-6.2,0,2,6682,48881,40.8,flow's own extraction and timing; 2 M4 spacing misses at abutted buffer SRAMs after 64 iterations (116 minutes)
+T4,e52a0a2 with the top flow before 324b507,tsa_top,global route,38.8,0,7.2,0,,,,,views of B7 at the clock tree; 246 slew misses over 150 ps
+T5,e52a0a2 with the top flow before 324b507,tsa_top,global route,25.7,0,7.5,0,,,,,crossing buffers at the driving end; 106 slew misses over 150 ps; detailed route stopped
+T6,324b507,tsa_top,global route,51.6,0,10.0,0,,,,,views of B10 at the clock tree; 345 slew misses over 150 ps; none over 320 ps

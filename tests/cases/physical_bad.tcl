@@ -7,11 +7,11 @@ set die [$block getDieArea]
 
 if {[$block getName] eq "tsa_band"} {
 
-    # core cut to 80 % of its height, which raises utilization
+    # core cut to 60 % of its height, which raises utilization
     set core [$block getCoreArea]
-    set top [expr {[$core yMin] + int(0.8 * [$core dy])}]
+    set top [expr {[$core yMin] + int(0.6 * [$core dy])}]
     $block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [$core xMax] $top]
-    puts "planted: core cut to 80 % of its height"
+    puts "planted: core cut to 60 % of its height"
 
 } else {
 

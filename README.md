@@ -11,39 +11,47 @@ and four instances of the hardened band partition `tsa_band`. It is built in
 ASAP7 for a 1.1 GHz core clock on the SRAM release that withdraws the 64x256
 shape.
 
-![tsa_band placed, coloured by unit](doc/images/tsa_band_place.png)
+![tsa_band routed](doc/images/tsa_band_final.png)
 
-The picture is the placed partition of run C2: band buffer SRAMs on the
-west edge, tables in the middle, detector (red) and rotator (purple)
-between them, output registers on the east edge.
+The picture is the routed partition of run B10: band buffer SRAMs on the
+west edge, the table SRAMs north and south of the middle, and the output
+registers on the east edge.
 
 ## Status
 
-The RTL is frozen at commit 4140b70 (see RTL freeze below). Both levels are
-built at full size by the flow, which now has every stage to GDS. The
-partition reached global routing with no overflow in run B5, and its
-detailed routing, the top's clock tree and routing, and the full sign-off
-of both levels were still running or not started when these figures were
-taken. Nothing is signed off yet.
+The RTL is frozen at commit 4140b70 (see RTL freeze below). This pass built
+both levels again from an empty build folder with the flow of commit
+324b507 and the bench of 2e8f105.
+
+- The partition is routed, finished and streamed to GDS (run B10), with
+  its core enlarged to 201.204 x 116.100 um so that it routes on M2 to M5.
+  A full `signoff run` of it finished in both modes at both corners with
+  SIGNOFF FAIL: 22 checks pass, and routing (2 M4 spacing misses), slack
+  (-1.6 ps setup, -6.2 ps hold), electrical (scan outputs without a port
+  buffer) and ir (VSS 0.553% against 0.5%) fail. Each miss stands in
+  `signoff/pending` with its figure, and its cause in
+  `runs/band_backend.rst`.
+- The top reached global routing on the partition's clock-tree views
+  (run T6) with no overflow, +51.6 ps of setup and +10.0 ps of hold. Its
+  first detailed routing reached zero violations, but the database was
+  lost when the route script was edited while the run read it, and the
+  second routing was still running when these figures were taken. The
+  top has no GDS and no sign-off run yet.
+
+Nothing is signed off.
 
 | Item | State |
 |---|---|
 | specification, plan, review tables | `doc/interface.rst`, `doc/plan.rst`, `doc/design_review.rst` (R1 to R12, S1 to S5) |
 | RTL of both levels, full size | frozen at 4140b70, COEF_WIDTH 10 |
-| reference model and testbench (12 runs, 17 tests) | all pass |
+| reference model and testbench (12 runs, 17 tests) | all pass, also on the partition's synthesized and final netlists (gatesim, 24 of 24) |
 | coverage, mutants | 98.9% lines, 98.7% branches; 28 of 30 and 19 of 20 mutants |
-| second review cases S1 to S5 | S1, S4 fixed in the RTL; S5 fixed in the specification; S2, S3 already handled |
-| tsa_band back end | global route without overflow (B5); detailed route, finish and views not finished |
-| tsa_top back end | clock tree built on the partition's clock-tree views (run T3); routing not reached |
-| full `signoff run` of either level | not run |
-| own sign-off scripts and `make signoff` | written, each fails on its bad input in CI; not run on routed layouts |
-| hand-off views (`make handoff`) | written, not run |
-
-A clean-clone CI run of afee1d0 took 41 minutes and passed 15 of its 16
-steps. The own checks' self-test failed because its bad-input generator
-tried to swap a port buffer that the flow now marks dont_touch. The
-generator skips such cells from 56a77e4 on, and that step then
-passed on the same CI build. The full CI was not repeated after the fix.
+| tsa_band back end | routed with 2 DRC misses, GDS, views (B10) |
+| tsa_band `signoff run` | full run, SIGNOFF FAIL, 5 checks listed in `signoff/pending` |
+| tsa_top back end | global route without overflow (T6); detailed route not finished |
+| tsa_top `signoff run` | not run |
+| own sign-off scripts | partition: scan shift and physical checks PASS on the routed layout; top-level and flat checks not run on routed layouts |
+| hand-off views (`make handoff`) | partition views written; top not reached |
 
 ### RTL freeze
 
@@ -65,25 +73,27 @@ their records in `runs/`.
 | loop delay | error of block n used by block n+2 at the latest | 2 blocks (bench_loop_blocks) | bench |
 | loop after a delay wrap | one skip or stuff per sample of drift | 1, 1, 2 and 2 flags for drifts of +1, -1, +2 and -2 samples (wrap_track) | bench |
 | no 64x256 instance | none in any netlist | none in either synthesized netlist | CI |
-| partition setup slack | 0 at SS after routing | -31.4 ps, TNS -844 ps at global route | B5 |
-| partition hold slack | 0 at FF after routing | +9.0 ps at global route | B5 |
-| top setup slack | 0 at SS after routing | -128.9 ps, TNS -882 ps after the clock tree, 366 slew misses | T3 |
-| partition cells | about 27,000 (estimate) | 38,713 synthesized | S5 |
-| SLVT share | at most 25% of cells | 2.8% in the partition, 0.9% at the top (placed) | placement before B1 |
-| partition utilization | 54% on the final layout | 48.9% at global route (48,526 cells with taps) | B5 |
-| outline | about twice as wide as tall | die 440.6 x 229.8 um (1.92) | C3 |
-| IR drop | 3% per rail (2.5% top, 0.5% partition) | not run | |
+| partition setup slack | 0 at SS after routing | -1.56 ps (out_x[16] port, 1 of 135 output endpoints) | B10 sign-off |
+| partition hold slack | 0 at FF after routing | -6.2 ps, 4 endpoints at one table SRAM's address, -13.7 ps in all | B10 sign-off |
+| top setup and hold slack | 0 after routing | +51.6 ps at SS, +10.0 ps at FF, at global route on clock-tree views | T6 |
+| partition cells | about 27,000 (estimate) | 38,713 synthesized, 48,881 routed with taps | S5, B10 |
+| SLVT share | at most 25% of cells | 5.0% in the routed partition | B10 |
+| partition utilization | 54% on the final layout | 40.8% (core 201.204 x 116.100 um) | B10 |
+| outline | about twice as wide as tall | die 484.8 x 244.9 um (1.98) | T6 |
+| IR drop | 3% per rail (2.5% top, 0.5% partition) | partition VSS 0.553%, VDD within 0.5%; top not run | B10 sign-off |
 | SRAM macros | 24 in the 64x256 plan | 48 (16 at the top, 8 per partition) | |
 
-The partition is larger than the plan's estimate of 27,000 cells, so its
-core was resized from the first placement (179.1 x 108.5 um in place of
-156 x 94 um) and the top outline grew with it. The plan records the
-derivation (Floorplan). This change of the outline has not had a review of
-its own yet.
+The partition is larger than the plan's estimate of 27,000 cells. Its core
+was first resized from the first placement (179.1 x 108.5 um), and that
+core did not route on M2 to M5, so it is now 201.204 x 116.100 um, which
+keeps the outline rule and leaves the utilization at 40.8%, under the 54%
+target. The plan records the derivation (Floorplan), and
+`runs/band_backend.rst` the runs that decided it. These changes of the
+outline have not had a review of their own.
 
 ![tsa_top placed](doc/images/tsa_top_place.png)
 
-The placed top of run C2: the splitter column with its 16 SRAMs on the
+The placed top of run T6: the splitter column with its 16 SRAMs on the
 west edge, the four partitions as blocks, and the east strip.
 
 ## Using the repository
@@ -99,8 +109,8 @@ is not committed.
 | `make ci` | the test command: everything CI runs, logs in `build/ci/` |
 | `make platform` | the run-time ASAP7 platform without the 64x256 shape |
 | `make band` | tsa_band to GDS (stages band-synth to band-finish) |
-| `make top` | partition views, then tsa_top to GDS |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
+| `make top` | the partition's clock-tree views, then tsa_top to GDS on them |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/`, the partition's views from its final database |
 | `make signoff` | both levels to GDS, hand-off views, `signoff run` of tsa_band then tsa_top, then the project's own checks |
 | `make signoff-checks` | the project's own checks on the built layouts (`CHECK_STAGE=place` for placed ones) |
 | `make signoff-selftest` | each own check on its bad input in `tests/cases/` |
@@ -149,39 +159,52 @@ cannot run, and is seen to fail on its bad input in `tests/cases/` by
 | SLVT share, utilization (R11), outline, pin sides, channels and M7 reservation (R12) | `scripts/check_physical.tcl` | `physical_bad.tcl` |
 | top IR drop from the bumps plus the partition's drop (R10) | `scripts/check_ir_sum.py` | `ir_*_report.json` |
 
-Results on placed layouts (CHECK_STAGE=place):
+Results so far:
 
 | Check | Layouts | Result |
 |---|---|---|
-| scan shift | partition B4 and top T3, placed | PASS, 4 chains of 1,383 flops (5,532) and 8 chains of 3,034 (24,272), inverting |
+| scan shift | routed partition B10 | PASS, 4 chains of 1,383 flops (5,532), inverting |
+| scan shift | placed partition B4 and top T3 | PASS, 4 chains of 1,383 and 8 chains of 3,034 (24,272) |
 | four-state reset | RTL and both synthesized netlists | PASS |
-| physical | placements before B1 | PASS at both levels (SLVT 2.8% and 0.9%, utilization 44.3%) |
+| physical | routed partition B10 | PASS (SLVT 5.0%, utilization 40.8%, outline, pin sides) |
+| physical | placements before B1 | PASS at both levels |
 | flat timing | placements before B1, estimated wires | FAIL, -162 ps at SS on cfg_addr into u_band1 |
-| IR sum | needs both levels' sign-off reports | not run |
+| IR sum, flat timing on routed netlists, top checks on the routed top | need the routed top | not run |
 
 ## Open items and known weaknesses
 
-- Not finished in this pass: the partition's detailed routing, finish and
-  views; the top's clock tree, routing and GDS; `signoff run` in full at
-  either level; gate-level simulation; flat timing on routed netlists; IR
-  drop; the hand-off views. No signoff/pending file exists yet, because no
-  full run has been made.
-- The first detailed routing of the partition (from B5) ended its first
-  iteration with 9,855 violations and was stopped in its second, which
-  made no visible progress in 20 minutes. The cause is not found yet.
-- Global-route parasitics read the partition about 100 ps worse than the
-  placement estimate, from detours in the middle band between the buffer
-  SRAM stacks (runs/band_backend.rst). Repair at global route recovers to
-  -31.4 ps.
-- The top's placement leaves many long wires over the 150 ps slew set for
-  the top's nets, and flat timing with estimated wires shows cfg_addr
-  arriving at u_band1 at about 600 ps against the partition's 300 ps
-  budget. The top's shares of the partition's port budgets are reported by
-  `flow/tsa_top/budgets.tcl` but are not yet met on the far partitions.
-- The reset synchronizer's last stage drives the four partitions' rst_n pins
-  from the splitter column; at global route it is among the worst top paths
-  (-81 ps in a scratch run). A copy of the last stage per partition was not
-  made, since copies of a synchronizer's last stage can disagree by a cycle.
+- The top's detailed routing, finish, GDS, views and full `signoff run`
+  are not done, so the top's sign-off, flat timing on routed netlists,
+  the IR sum of both levels (R10) and `make handoff` of the top have not
+  run. The top's first detailed routing (from T6) reached zero
+  violations after 95 minutes, and its database was lost because
+  `flow/common/route.tcl` was edited while that run still read it.
+- Partition misses, each in `signoff/pending`: two M4 spacing misses
+  where `read_data[0]` of the upper SRAM in each buffer stack meets the
+  lower SRAM's obstruction (the stacks abut; the fix is a gap between
+  them in the floorplan), -1.56 ps of setup on `out_x[16]`, -6.2 ps of
+  hold at four address inputs of one table SRAM, the four scan outputs
+  leaving from their AND gate with no port buffer, and a VSS drop of
+  0.553% against 0.5%. No ECO was run on the routed partition.
+- The partition core (201.204 x 116.100 um) leaves the utilization at
+  40.8% against the 54% target, because the 54% core did not route on M2
+  to M5. The top outline grew to 484.8 x 244.9 um with it.
+- The top is built on the partition's clock-tree views, while sign-off
+  reads the views of the final partition. The tree's insertion delay
+  from the routed partition differs from the clock-tree view's, which
+  the top's sign-off will show at the partition pins.
+- At the top, 345 nets stay over the flow's own 150 ps slew limit after
+  global routing (none over the cells' 320 ps): inputs of ``u_band1``
+  and ``u_band3`` at the far end of a 203 um crossing, and output port
+  buffers. The top's shares of the partition's port budgets are
+  reported by `flow/tsa_top/budgets.tcl` and are not met on the far
+  partitions at placement.
+- The reset synchronizer's last stage drives the four partitions' rst_n
+  pins from the splitter column. A copy of the last stage per partition
+  was not made, since copies of a synchronizer's last stage can disagree
+  by a cycle.
+- Detailed routes of the partition take about 20 GB each, and one was
+  killed by the kernel when three ran side by side (B7).
 - Two mutants survive in the draw of all modules (a reset term in a clock
   gate enable, and a bit of the request-pending count that never reaches
   3), and one in the control draw (an inverted bit of the stored wrap flag,
