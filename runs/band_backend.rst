@@ -163,7 +163,9 @@ Finish and sign-off
 
 The flow's own extraction and timing of the final database gave -1.6 ps of
 setup at the slow corner and -6.2 ps of hold at the fast corner.
-``signoff run`` of the final database (commit 2e8f105) agrees:
+``signoff run`` of the final database agrees. Its last full run
+(commit 3e305dc) ends SIGNOFF OPEN, with 23 checks passed and these
+items open in ``signoff/pending``:
 
 ::
 
@@ -184,5 +186,5 @@ this pass also failed gate-level simulation in all 24 runs, at time 0,
 on the block buffer's bank assertion: from random and all-ones starts
 the top's synchronized reset is already high, so the assertion judged
 random state. The bench now arms the design's assertions at the first
-reset, and gatesim passed 24 of 24.
+reset, and gatesim passed 24 of 24. VDD drops 0.436%.
 

@@ -31,3 +31,4 @@ B10,e52a0a2,tsa_band,final,-1.6,-1.6,-6.2,0,2,6682,48881,40.8,flow's own extract
 T4,e52a0a2 with the top flow before 324b507,tsa_top,global route,38.8,0,7.2,0,,,,,views of B7 at the clock tree; 246 slew misses over 150 ps
 T5,e52a0a2 with the top flow before 324b507,tsa_top,global route,25.7,0,7.5,0,,,,,crossing buffers at the driving end; 106 slew misses over 150 ps; detailed route stopped
 T6,324b507,tsa_top,global route,51.6,0,10.0,0,,,,,views of B10 at the clock tree; 345 slew misses over 150 ps; none over 320 ps
+B10,3e305dc,tsa_band,signoff,-1.56,-1.56,-6.2,0,2,6582,,40.8,SIGNOFF OPEN: 23 checks pass; routing ir slack electrical open in signoff/pending; IR VDD 0.436% VSS 0.553%

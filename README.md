@@ -25,12 +25,13 @@ both levels again from an empty build folder with the flow of commit
 
 - The partition is routed, finished and streamed to GDS (run B10), with
   its core enlarged to 201.204 x 116.100 um so that it routes on M2 to M5.
-  A full `signoff run` of it finished in both modes at both corners with
-  SIGNOFF FAIL: 22 checks pass, and routing (2 M4 spacing misses), slack
-  (-1.6 ps setup, -6.2 ps hold), electrical (scan outputs without a port
-  buffer) and ir (VSS 0.553% against 0.5%) fail. Each miss stands in
-  `signoff/pending` with its figure, and its cause in
-  `runs/band_backend.rst`.
+  A full `signoff run` of it (commit 3e305dc, both modes, slow and fast
+  corners) ends SIGNOFF OPEN: 23 checks pass, and routing (2 M4 spacing
+  misses), slack (-1.56 ps setup, -6.2 ps hold), electrical (scan
+  outputs without a port buffer) and ir (VSS 0.553% against 0.5%) are
+  open. Each miss stands in `signoff/pending` with its figure, and its
+  cause in `runs/band_backend.rst`. Its figures are in
+  `runs/signoff.csv`.
 - The top reached global routing on the partition's clock-tree views
   (run T6) with no overflow, +51.6 ps of setup and +10.0 ps of hold. Its
   first detailed routing reached zero violations, but the database was
@@ -47,11 +48,17 @@ Nothing is signed off.
 | reference model and testbench (12 runs, 17 tests) | all pass, also on the partition's synthesized and final netlists (gatesim, 24 of 24) |
 | coverage, mutants | 98.9% lines, 98.7% branches; 28 of 30 and 19 of 20 mutants |
 | tsa_band back end | routed with 2 DRC misses, GDS, views (B10) |
-| tsa_band `signoff run` | full run, SIGNOFF FAIL, 5 checks listed in `signoff/pending` |
+| tsa_band `signoff run` | full run, SIGNOFF OPEN, 4 checks open in `signoff/pending` |
 | tsa_top back end | global route without overflow (T6); detailed route not finished |
 | tsa_top `signoff run` | not run |
 | own sign-off scripts | partition: scan shift and physical checks PASS on the routed layout; top-level and flat checks not run on routed layouts |
 | hand-off views (`make handoff`) | partition views written; top not reached |
+
+A clean-clone CI run of 324b507 passed 15 of its 16 steps. The own checks'
+self-test failed, because its damaged partition database (the core cut to
+80% of its height) stayed under the utilization limit with the larger
+core. The cut is now 60%, and a clean-clone CI run of 3e305dc passed all
+16 steps in 22 minutes. Later commits change only documents and records.
 
 ### RTL freeze
 
@@ -80,7 +87,7 @@ their records in `runs/`.
 | SLVT share | at most 25% of cells | 5.0% in the routed partition | B10 |
 | partition utilization | 54% on the final layout | 40.8% (core 201.204 x 116.100 um) | B10 |
 | outline | about twice as wide as tall | die 484.8 x 244.9 um (1.98) | T6 |
-| IR drop | 3% per rail (2.5% top, 0.5% partition) | partition VSS 0.553%, VDD within 0.5%; top not run | B10 sign-off |
+| IR drop | 3% per rail (2.5% top, 0.5% partition) | partition VSS 0.553%, VDD 0.436%; top not run | B10 sign-off |
 | SRAM macros | 24 in the 64x256 plan | 48 (16 at the top, 8 per partition) | |
 
 The partition is larger than the plan's estimate of 27,000 cells. Its core
