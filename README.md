@@ -35,8 +35,8 @@ both levels again from an empty build folder with the flow of commit
 - The top reached global routing on the partition's clock-tree views
   (run T6) with no overflow, +51.6 ps of setup and +10.0 ps of hold. Its
   first detailed routing reached zero violations, but the database was
-  lost when the route script was edited while the run read it, and the
-  second routing was still running when these figures were taken. The
+  lost when the route script was edited while the run read it. A second
+  routing was still in its second iteration when this pass ended. The
   top has no GDS and no sign-off run yet.
 
 Nothing is signed off.
@@ -52,7 +52,7 @@ Nothing is signed off.
 | tsa_top back end | global route without overflow (T6); detailed route not finished |
 | tsa_top `signoff run` | not run |
 | own sign-off scripts | partition: scan shift and physical checks PASS on the routed layout; top-level and flat checks not run on routed layouts |
-| hand-off views (`make handoff`) | partition views written; top not reached |
+| hand-off views (`make handoff`) | partition: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC built by `make handoff-band`; top not reached |
 
 A clean-clone CI run of 324b507 passed 15 of its 16 steps. The own checks'
 self-test failed, because its damaged partition database (the core cut to
@@ -79,7 +79,7 @@ their records in `runs/`.
 | latency at zero delay | at most 88 cycles | 76 cycles (bench_latency_cycles) | bench |
 | loop delay | error of block n used by block n+2 at the latest | 2 blocks (bench_loop_blocks) | bench |
 | loop after a delay wrap | one skip or stuff per sample of drift | 1, 1, 2 and 2 flags for drifts of +1, -1, +2 and -2 samples (wrap_track) | bench |
-| no 64x256 instance | none in any netlist | none in either synthesized netlist | CI |
+| no 64x256 instance | none in any netlist | none in either synthesized netlist, nor in the partition's final and hand-off netlists | CI, B10 |
 | partition setup slack | 0 at SS after routing | -1.56 ps (out_x[16] port, 1 of 135 output endpoints) | B10 sign-off |
 | partition hold slack | 0 at FF after routing | -6.2 ps, 4 endpoints at one table SRAM's address, -13.7 ps in all | B10 sign-off |
 | top setup and hold slack | 0 after routing | +51.6 ps at SS, +10.0 ps at FF, at global route on clock-tree views | T6 |
@@ -197,9 +197,10 @@ Results so far:
   40.8% against the 54% target, because the 54% core did not route on M2
   to M5. The top outline grew to 484.8 x 244.9 um with it.
 - The top is built on the partition's clock-tree views, while sign-off
-  reads the views of the final partition. The tree's insertion delay
-  from the routed partition differs from the clock-tree view's, which
-  the top's sign-off will show at the partition pins.
+  reads the views of the final partition. The final views' clock tree
+  path is 3 to 14 ps shorter (latest arrival 337.2 against 343.6 ps at
+  the slow corner, 207.1 against 210.3 ps at the fast corner), which the
+  top's sign-off will show at the partition pins.
 - At the top, 345 nets stay over the flow's own 150 ps slew limit after
   global routing (none over the cells' 320 ps): inputs of ``u_band1``
   and ``u_band3`` at the far end of a 203 um crossing, and output port
