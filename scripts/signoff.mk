@@ -7,7 +7,7 @@ CHECK_STAGE ?= final
 # every level to GDS, sign-off of the partition and then of the top, then the project's own checks.
 # signoff exits 0 on OPEN too, so the verdict is read from its report.
 signoff:
-	$(MAKE) --no-print-directory band top handoff
+	$(MAKE) --no-print-directory band band-views top handoff
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; \
 	for level in tsa_band tsa_top; do \

@@ -1,63 +1,96 @@
+# Scripted ECO on the routed database, ahead of fill: repair of the last setup and hold misses against the
+# extracted wires, and a buffer at each output port that leaves from logic. The parasitics come from
+# extract.tcl, run on route.odb in a session of its own. A database with nothing to mend passes
+# unchanged; otherwise the detailed router runs again, and in a new session it routes every net anew
+# from the guides. Its output, eco.odb, is what the finishing stage fills and streams.
 source $::env(FLOW_DIR)/common/session.tcl
 source $::env(FLOW_DIR)/common/floorplan.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 
 set ::clock_tree_built 1
-open_stage final
+open_stage route
 foreach scene [sta::scenes] {
-    read_spef -corner $scene $stage_dir/final_$scene.spef
+    read_spef -corner $scene $stage_dir/eco_before.spef
 }
-report_corner_timing $stage_dir/eco_before_timing.rpt
-
-# every instance with its master and place, to find what the repair touched
 set block [ord::get_db_block]
+
+# output ports driven by logic rather than by a buffer
+proc unbuffered_outputs {block} {
+    set found {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {![string match BUF* [$master getName]] && ![$master isBlock]} {
+                lappend found [list $bterm $iterm]
+            }
+        }
+    }
+    return $found
+}
+
+set misses {}
+foreach scene [sta::scenes] {
+    set handle [sta::find_scene $scene]
+    foreach side {max min} {
+        set slack [sta::time_sta_ui [sta::worst_slack_scene $handle $side]]
+        if {$slack < 0} {
+            lappend misses [format "%s %s %.1f ps" $scene [expr {$side eq "max" ? "setup" : "hold"}] $slack]
+        }
+    }
+}
+set ports [unbuffered_outputs $block]
+puts "eco: [llength $misses] slack misses ([join $misses {, }]), [llength $ports] output ports without a buffer"
+if {[llength $misses] == 0 && [llength $ports] == 0} {
+    puts "eco: nothing to mend, the routed database passes unchanged"
+    save_stage eco
+    exit
+}
+
+# every instance with its master and place, to find what the ECO touched
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 hold_input_buffers 1
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning
 hold_input_buffers 0
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-detailed_placement
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
-# Nets on new, resized or moved cells lose their wires and are routed again. A routed net that kept
-# its wires next to a changed pin stopped the detailed router once (DRT-1231).
-set touched [dict create]
+# each such output port gets a buffer of its own, next to its driver
+foreach pair $ports {
+    lassign $pair bterm driver
+    set name [string map {[ _ ] _} [$bterm getName]]
+    set location [[$driver getInst] getLocation]
+    insert_buffer -buffer_cell [base_cell BUFx2] -net [get_nets [[$bterm getNet] getName]] \
+        -location [list [microns [lindex $location 0]] [microns [lindex $location 1]]] \
+        -buffer_name eco_port_buffer_$name -net_name eco_port_net_$name
+}
+detailed_placement
+check_placement -verbose
+
+set touched 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] $net
-        }
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+        incr touched
     }
 }
-set unwired 0
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr unwired
-    }
-}
-puts "eco: [dict size $touched] nets touched, $unwired of them unwired"
+puts "eco: $touched instances new, resized or moved"
 global_route -end_incremental
 
 detailed_route -output_drc $stage_dir/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 set violations [drt::detailed_route_num_drvs]
-puts "eco: $violations DRC violations"
-if {$violations > 0} {
+check_antennas -report_file $stage_dir/eco_antennas.rpt
+puts "eco: $violations DRC violations, $::env(ROUTE_DRC_LIMIT) allowed"
+if {$violations > $::env(ROUTE_DRC_LIMIT)} {
     save_stage eco_failed
     error "eco: $violations DRC violations left, see $stage_dir/eco_drc.rpt"
 }
-global_connect
-
-# the routed database again, for the finishing stage
-file copy -force $stage_dir/route.odb $stage_dir/route_before_eco.odb
-save_stage route
+save_stage eco

@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/common/report.tcl
 source $::env(FLOW_DIR)/common/clock.tcl
 
 set ::clock_tree_built 1
-open_stage route
+open_stage eco
 
 # filler of every threshold flavour, so that each row is filled
 set fillers {}

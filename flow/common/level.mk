@@ -3,6 +3,10 @@ include flow/$(LEVEL)/config.mk
 STAGE_DIR ?= build/$(LEVEL)
 THREADS ?= 8
 ROUTE_DRC_LIMIT ?= 0
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= 5
+ECO_SETTINGS = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ROUTE_DRC_LIMIT
+ECO_THREADS := $(or $(ECO_THREADS),$(THREADS))
 FLOW_DIR = flow
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = build/platform/asap7
@@ -43,6 +47,7 @@ place: $(STAGE_DIR)/place.odb
 cts: $(STAGE_DIR)/cts.odb
 global-route: $(STAGE_DIR)/global_route.odb
 route: $(STAGE_DIR)/route.odb
+eco: $(STAGE_DIR)/eco.odb
 finish: $(STAGE_DIR)/final.gds $(STAGE_DIR)/final.png
 
 # synthesis, in two processes: generic synthesis, then mapping
@@ -114,12 +119,35 @@ $(STAGE_DIR)/route.key: $(STAGE_DIR)/global_route.key FORCE
 $(STAGE_DIR)/route.odb: $(STAGE_DIR)/route.key $(STAGE_DIR)/global_route.odb
 	$(OPENROAD) flow/common/route.tcl 2>&1 | tee $(STAGE_DIR)/route.log
 
+# scripted ECO on the routed database: timing repair against extracted wires, output port buffers and
+# detailed routing of the touched nets
+$(STAGE_DIR)/eco.key: $(STAGE_DIR)/route.key FORCE
+	@$(call KEY,$(SESSION_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS)) $@ $< $(SESSION_FILES) \
+	    flow/common/eco.tcl flow/common/extract.tcl $(REPORT_FILES)
+
+# the ECO's routing may run at its own thread count
+$(STAGE_DIR)/eco.key $(STAGE_DIR)/eco.odb: private THREADS = $(ECO_THREADS)
+
+$(STAGE_DIR)/eco.odb: $(STAGE_DIR)/eco.key $(STAGE_DIR)/route.odb
+	EXTRACT_STAGE=route EXTRACT_SPEF=$(STAGE_DIR)/eco_before.spef EXTRACT_REPORT=$(STAGE_DIR)/eco_before_timing.rpt \
+	    $(OPENROAD) flow/common/extract.tcl 2>&1 | tee $(STAGE_DIR)/eco_extract.log
+	$(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(STAGE_DIR)/eco.log
+	rm -f $(STAGE_DIR)/eco_before.spef
+
+# A level built on its blocks' clock-tree views repairs and reports its routed database on their final
+# views, whose clock latency is that of the routed block. 'private' keeps the earlier stages on the views
+# they were built with.
+ifneq ($(FINAL_BLOCK_VIEW_DIR),)
+$(STAGE_DIR)/eco.key $(STAGE_DIR)/eco.odb $(STAGE_DIR)/finish.key $(STAGE_DIR)/final.odb \
+    $(STAGE_DIR)/views/views.key $(STAGE_DIR)/views/$(DESIGN_NAME).lef: private BLOCK_VIEW_DIR = $(FINAL_BLOCK_VIEW_DIR)
+endif
+
 # fill, final database, netlist, parasitics, layout and picture
-$(STAGE_DIR)/finish.key: $(STAGE_DIR)/route.key FORCE
+$(STAGE_DIR)/finish.key: $(STAGE_DIR)/eco.key FORCE
 	@$(call KEY,$(SESSION_SETTINGS) SPEF_CORNERS BLOCK_GDS) $@ $< $(SESSION_FILES) \
 	    flow/common/finish.tcl flow/common/clock.tcl $(REPORT_FILES) flow/common/gds.py flow/common/layout_image.py $(BLOCK_GDS)
 
-$(STAGE_DIR)/final.odb: $(STAGE_DIR)/finish.key $(STAGE_DIR)/route.odb
+$(STAGE_DIR)/final.odb: $(STAGE_DIR)/finish.key $(STAGE_DIR)/eco.odb
 	$(OPENROAD) flow/common/finish.tcl 2>&1 | tee $(STAGE_DIR)/finish.log
 
 $(STAGE_DIR)/final.gds: $(STAGE_DIR)/final.odb
@@ -127,12 +155,6 @@ $(STAGE_DIR)/final.gds: $(STAGE_DIR)/final.odb
 
 $(STAGE_DIR)/final.png: $(STAGE_DIR)/final.gds
 	GDS=$< PNG=$@ klayout -b -r flow/common/layout_image.py
-
-# scripted ECO on the final database for the last misses: it writes route.odb again, so the finishing
-# stage follows and writes final.odb, final.gds and the parasitics anew
-eco: $(STAGE_DIR)/final.odb
-	$(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(STAGE_DIR)/eco.log
-	$(MAKE) --no-print-directory -f flow/common/level.mk LEVEL=$(LEVEL) finish
 
 # timing and abstract views for the level above, one session a corner
 VIEWS_DIR ?= $(STAGE_DIR)/views

@@ -8,6 +8,8 @@ SDC_FILE = constraints/tsa_top_func.sdc
 MODE_SDC_FILES = constraints/tsa_top_func.sdc constraints/tsa_top_shift.sdc
 FREE_PORTS = scan_en test_mode
 THREADS = 4
+# the ECO routes every net again, so it takes the cores that the partition's routing has freed
+ECO_THREADS = 8
 
 # hardened partition
 BLOCKS = tsa_band
@@ -15,6 +17,8 @@ BLOCK_PARAMETERS = COEF_WIDTH
 BLOCK_VIEW_DIR = build/tsa_top/abstract
 BLOCK_VIEWS = $(BLOCK_VIEW_DIR)/tsa_band.lef $(BLOCK_VIEW_DIR)/tsa_band_slow.lib $(BLOCK_VIEW_DIR)/tsa_band_fast.lib
 BLOCK_GDS = build/tsa_band/final.gds
+# the ECO and finishing stages read the final partition's views (make band-views)
+FINAL_BLOCK_VIEW_DIR = build/tsa_band/views
 
 # synthesis
 CLOCK_PERIOD_PS = 909

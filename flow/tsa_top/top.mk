@@ -7,12 +7,16 @@ BUDGET_MAKE = $(MAKE) --no-print-directory -f flow/tsa_top/budgets.mk
 # hand-off take the views of the final partition from build/tsa_band/views.
 ABSTRACT_SOURCE ?= $(if $(shell test build/tsa_band/cts.odb -nt build/tsa_band/place.odb && echo newer),cts,place)
 
-TOP_STAGES = top-floorplan top-pdn top-global-place top-place top-cts top-global-route top-route top-finish top-views
+TOP_STAGES = top-floorplan top-pdn top-global-place top-place top-cts top-global-route top-route top-eco top-finish \
+    top-views
 .PHONY: top top-abstract top-synth $(TOP_STAGES)
 
 # block top stages: top-synth, top-floorplan, top-pdn, top-global-place, top-place, top-cts,
-# top-global-route, top-route, top-finish, and top-views for the level above
+# top-global-route, top-route, top-eco, top-finish, and top-views for the level above
 top: top-finish
+
+# the ECO, finishing and view stages read the final partition's views
+top-eco top-finish top-views: band-views
 
 top-synth: platform FORCE
 	$(TOP_MAKE) synth
