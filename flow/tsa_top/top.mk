@@ -5,7 +5,7 @@ BUDGET_MAKE = $(MAKE) --no-print-directory -f flow/tsa_top/budgets.mk
 # The top is built on the partition's clock-tree views, so that it can start while the partition routes.
 # Until the partition has a tree (CI builds it only to placement) the placed views serve. Sign-off and
 # hand-off take the views of the final partition from build/tsa_band/views.
-ABSTRACT_SOURCE ?= $(if $(shell test build/tsa_band/cts.odb -nt build/tsa_band/place.odb && echo newer),cts,place)
+ABSTRACT_SOURCE ?= $(if $(wildcard build/tsa_band/cts.odb),cts,place)
 
 TOP_STAGES = top-floorplan top-pdn top-global-place top-place top-cts top-global-route top-route top-eco top-finish \
     top-views
