@@ -188,3 +188,35 @@ the top's synchronized reset is already high, so the assertion judged
 random state. The bench now arms the design's assertions at the first
 reset, and gatesim passed 24 of 24. VDD drops 0.436%.
 
+
+ECO of the routed partition (run B11)
+-------------------------------------
+
+Run B11 is B10's routed database taken through the ECO stage
+(``flow/common/eco.tcl``, commit 2261917), then finished again. The
+stage extracts the routed wires in a session of its own, repairs setup
+and hold against those parasitics with 5 ps of margin, and puts a buffer
+on each output port that leaves from logic.
+
+A first attempt extracted in the repair session itself. Extraction
+rewrites the routed wires in the database, and the router's first
+iteration then stood at 730,000 violations at 70% when it was stopped.
+With extraction in its own session the same edits routed normally.
+
+==============================  ===========================  ==========================
+Item                            B10 final                    B11 final
+==============================  ===========================  ==========================
+setup at SS (flow's extraction) -1.6 ps                      +3.8 ps
+hold at FF (flow's extraction)  -6.2 ps, 4 endpoints         +4.3 ps
+scan_out[0..3]                  from their AND gate          each through a BUFx2
+cells (taps included)           48,881                       48,901
+utilization                     40.8%                        40.8%
+DRC after detailed routing      2 (M4 spacing)               the same 2
+==============================  ===========================  ==========================
+
+The repair added 15 hold buffers and one slew buffer and resized 6 cells
+(44 instances new, resized or moved). A detailed router started in a new
+session routes every net again from the guides, so the ECO's routing is a
+full one: 781 violations after the first iteration, 2 after the fifth,
+51 minutes at 8 threads with a 21.2 GB peak. The two that stay are the M4
+spacing misses at the abutted buffer SRAMs described above.
