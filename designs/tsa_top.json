@@ -45,14 +45,14 @@
     "plusargs": [
       "+test=workload",
       "+test=reset_mid,reset_edge",
-      "+test=reset_idle",
+      "+test=reset_idle,reset_test_mode",
       "+test=pairs_max",
       "+test=replies",
       "+test=settings",
       "+test=delay_switch,delay_one_settings",
       "+test=spacing",
       "+test=gain_sat,wrap_track",
-      "+test=unloaded",
+      "+test=unloaded,wrap_hold",
       "+test=errors,restart",
       "+test=wrap,phase_origin"
     ]

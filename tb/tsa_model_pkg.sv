@@ -608,6 +608,7 @@ package tsa_model_pkg;
     tsa_block building;
 
     bit in_reset;
+    bit reset_direct;
     int ignore_until;
     int reset_at;
     int in_flight;
@@ -622,6 +623,7 @@ package tsa_model_pkg;
       status_reg = new();
       dropped_blocks_reg = new();
       problem = "";
+      reset_direct = 1'b0;
       ignore_until = -1;
       reset_at = -1;
       reset();
@@ -782,12 +784,13 @@ package tsa_model_pkg;
 
     // one cycle of the top inputs, as sampled at the edge that ends cycle t
     function void step(int t, bit rst_n, bit valid, bit sob, bit cfg, logic [255:0] x, logic [255:0] y);
-      // inputs are lost from the first cycle with rst_n low, while the outputs run on until the reset acts
+      // inputs are lost from the first cycle with rst_n low, while the outputs run on until the reset acts.
+      // with reset_direct (test_mode) rst_n reaches the registers at the edge that samples it
+      if (!rst_n && !in_reset)
+        reset_at = t + (reset_direct ? 0 : RESET_ASSERT_CYCLES);
       if (t == reset_at)
         reset();
       if (!rst_n) begin
-        if (!in_reset)
-          reset_at = t + RESET_ASSERT_CYCLES;
         in_reset = 1'b1;
         return;
       end

@@ -8,6 +8,7 @@ module tsa_tb;
 
     typedef struct {
       bit reset_level;
+      bit test_mode;
       bit valid;
       bit sob;
       bit cfg;
@@ -28,7 +29,10 @@ module tsa_tb;
     string test_name = "workload";
     int cycle = 0;
     bit reset_level = 1'b1;
+    bit test_mode_level = 1'b0;
     int judge_from = 1 << 30;
+    int blind_from = -1;
+    int blind_to = -1;
     int errors = 0;
     int lost_expected = 0;
     int skips = 0;
@@ -94,7 +98,7 @@ module tsa_tb;
       bit active;
       string message;
 
-      if (cycle < judge_from)
+      if (cycle < judge_from || (cycle >= blind_from && cycle <= blind_to))
         return;
       for (int b = 0; b < 4; b++) begin
         while (model.expected[b].size() > 0 && model.expected[b][0].start + 63 < cycle)
@@ -161,6 +165,7 @@ module tsa_tb;
     task drive(bit valid, bit sob, bit cfg, logic [255:0] x, logic [255:0] y);
       cycle_input_t next;
       next.reset_level = reset_level;
+      next.test_mode = test_mode_level;
       next.valid = valid;
       next.sob = sob;
       next.cfg = cfg;
@@ -406,11 +411,11 @@ module tsa_tb;
       for (int b = 0; b < 4; b++)
         $display("band %0d: %0d slots, %0d blocks dropped, delay %0d, integrator %0d",
                  b, model.band[b].slot, model.band[b].dropped, model.band[b].delay, model.band[b].integrator);
+      // $finish lets the calling process run on, so a failed run must not reach the pass line
       if (errors != 0) begin
         $display("BENCH FAIL %0d mismatches in run %s", errors, test_name);
         $finish;
-      end
-      if (last_test) begin
+      end else if (last_test) begin
         $display("BENCH PASS");
         $finish;
       end
@@ -1591,6 +1596,101 @@ module tsa_tb;
       finish_run();
     endtask
 
+    // wrap flags cleared by a hold or by loop_enable low, a stuff carried over an empty slot. the pairs
+    // make bands 0, 1 and 3 skip and band 2 stuff in every update from slot 1 on that is not held.
+    task test_wrap_hold();
+      tsa_block data;
+
+      noise = 1'b0;
+      start_run();
+      for (int b = 0; b < 4; b++)
+        load_table(b, 0, 255);
+      for (int b = 0; b < 4; b++)
+        configure(b, 1, 0, 0, 0, detector_word(63, 1, 1), loop_gain_word(0, 31), 1000);
+      flush_host();
+
+      for (int n = 0; n < 12; n++) begin
+        data = random_block();
+        pair_band(data, 0, 63, 1);
+        pair_band(data, 1, 63, 1);
+        pair_band(data, 2, 63, -1);
+        pair_band(data, 3, 63, 1);
+
+        // dark slots hold the loop: band 0 in slots 4 and 9, band 2 in slot 4
+        if (n == 4 || n == 9)
+          fill_band(data, 0, '0);
+        if (n == 4)
+          fill_band(data, 2, '0);
+        send_words(data);
+
+        // band 1 loop off in slot 4, band 2 to coarse delay 1 from slot 5, band 3 held in slot 6
+        case (n)
+          3: put_write(1, BAND_CONTROL, 0);
+          4: begin
+            put_write(1, BAND_CONTROL, 1);
+            put_write(2, BAND_CONTROL, 3);
+          end
+          5: put_write(3, BAND_POWER_THRESHOLD, 32'hFFFF_FFFF);
+          6: put_write(3, BAND_POWER_THRESHOLD, 1000);
+          default: put_read(n % 4, BAND_DELAY);
+        endcase
+        gap(4);
+      end
+      gap(150);
+      read_all();
+      finish_run();
+    endtask
+
+    // in test_mode rst_n bypasses the synchronizer, so a pulse of one cycle reaches the partitions as a
+    // reset of one cycle. outputs of the two cycles after it are not judged, because their timing is
+    // given only for a reset through the synchronizer.
+    task reset_direct_pulse();
+      blind_from = cycle + 1;
+      blind_to = cycle + 2;
+      reset_pulse(1);
+      idle(RESET_RELEASE_CYCLES);
+    endtask
+
+    // one-cycle resets in test_mode, while a block is read out of the band buffers and while one is fed
+    task test_reset_test_mode();
+      test_mode_level = 1'b1;
+      model.reset_direct = 1'b1;
+      start_run();
+      load_tables_near_zero();
+      configure(1, 0, 1, 100, -100, detector_word(0, 0, 0), loop_gain_word(0, 0), 0);
+      flush_host();
+
+      // pulse while block 2 is read out of the band buffers
+      for (int n = 0; n < 3; n++) begin
+        put_read(n, BAND_GAIN);
+        put_read(4, TOP_DROPPED_BLOCKS);
+        send_block(random_block(), 68);
+      end
+      gap(32);
+      reset_direct_pulse();
+
+      configure(1, 0, 2, -300, 300, detector_word(0, 0, 0), loop_gain_word(0, 0), 0);
+      flush_host();
+      for (int n = 0; n < 2; n++) begin
+        put_read(1, BAND_GAIN);
+        put_read(2, BAND_DROPPED);
+        send_block(random_block(), 68);
+      end
+
+      // pulse while the next block is fed and the one before leaves
+      send_words(random_block());
+      gap(12);
+      reset_direct_pulse();
+
+      for (int n = 0; n < 2; n++) begin
+        put_read(0, BAND_CONTROL);
+        put_read(4, TOP_DROPPED_BLOCKS);
+        send_block(random_block(), 68);
+      end
+      read_all();
+      finish_run();
+    endtask
+
     // tests separated by commas run one after the other, each from its own reset
     task run();
       string names;
@@ -1618,6 +1718,8 @@ module tsa_tb;
         lost_expected = 0;
         latency_worst = 0;
         reset_lead_ps = 0;
+        test_mode_level = 1'b0;
+        model.reset_direct = 1'b0;
         for (int b = 0; b < 4; b++) begin
           building_signature[b] = 0;
           building_slot[b] = -1;
@@ -1647,6 +1749,8 @@ module tsa_tb;
         "wrap_track": test_wrap_track();
         "phase_origin": test_phase_origin();
         "delay_one_settings": test_delay_one_settings();
+        "wrap_hold": test_wrap_hold();
+        "reset_test_mode": test_reset_test_mode();
         default: begin
           $display("BENCH FAIL unknown run %s", test_name);
           $finish;
@@ -1787,6 +1891,7 @@ module tsa_tb;
         drive_reset_late(next.reset_level, bench.reset_lead_ps);
       else
         rst_n = next.reset_level;
+      test_mode = next.test_mode;
       bin_valid = next.valid;
       bin_sob = next.sob;
       bin_cfg = next.cfg;
