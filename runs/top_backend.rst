@@ -108,3 +108,58 @@ In T6 the chain held 13 buffers of about 21 ps, the top's registers had a
 mean arrival of 529.6 ps against 569.1 ps for the partitions' registers
 (a lead of 39.5 ps, the nearest whole buffer), and the SRAMs 443.9 ps.
 
+
+Detailed routing and finish (T6)
+--------------------------------
+
+T6's global-routed database was routed again in this pass with the flow
+of commit 324b507, at 4 threads. The route took 93 minutes (15.8 GB
+peak) and ended clean:
+
+=========  ===========
+Iteration  Violations
+=========  ===========
+0          6,456
+1          1,258
+2          929
+3          71
+4 and 5    1
+6          0
+=========  ===========
+
+Timing of the routed top, extracted by the flow and read on the final
+partition views (B11), not on the clock-tree views it was built with:
+
+=====================  ===========  ===========
+Check                  Global route Routed
+=====================  ===========  ===========
+setup, slow            +51.6 ps     -26.9 ps
+hold, fast             +10.0 ps     -2.6 ps
+slews over 150 ps      345          298
+=====================  ===========  ===========
+
+The setup miss is the output port band0_x[23], from ``u_band0/out_x[23]``
+through an output buffer whose input wire detours after detailed routing
+(390 ps slew at ``output15288/A``, over the cells' 320 ps). The hold miss
+is ``u_band0/reply_data[72]``, from the reply queue.
+
+ECO of the routed top (T7)
+--------------------------
+
+The ECO stage repaired T6 against the extracted wires: 138 buffers on
+89 nets with slew misses, 8 hold buffers and 2 resized cells brought the
+setup miss to +7.7 ps in the repair's own estimate. Its detailed route
+(8 threads) stopped in the third iteration after 42 minutes:
+
+::
+
+    [ERROR DRT-1231] Pin u_block_buffer.feed_y\[209\]$_DFF_P_/SE does not have access point
+
+The pin belongs to a scan flop of the block buffer that the ECO did not
+touch. The router gives each instance its access points once, before the
+first iteration, and this flop's SE pin had none after the ECO's
+legalisation, most likely because a new or moved neighbour covers it.
+The cause was not confirmed in this pass. The top's flow now sets
+ECO_REPAIR = 0, so the routed T6 database passes the ECO stage unchanged
+and sign-off lists its misses. The next attempt should legalise the new
+cells with placement padding and check pin access before routing.

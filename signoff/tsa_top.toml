@@ -18,7 +18,9 @@ lib = "build/platform/asap7/signoff/fakeram7_256x32.lib"
 
 [[macro]]
 name = "tsa_band"
-lef = "build/tsa_band/views/tsa_band.lef"
+# the top is placed and routed on the abstract of the partition's clock-tree database, which differs from
+# the final abstract only in the extent of its implant obstructions
+lef = "build/tsa_top/abstract/tsa_band.lef"
 gds = "build/tsa_band/final.gds"
 lib = { slow = "build/tsa_band/views/tsa_band_slow.lib", typical = "build/tsa_band/views/tsa_band_typical.lib", fast = "build/tsa_band/views/tsa_band_fast.lib" }
 

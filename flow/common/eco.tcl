@@ -48,6 +48,11 @@ if {[llength $misses] == 0 && [llength $ports] == 0} {
     save_stage eco
     exit
 }
+if {!$::env(ECO_REPAIR)} {
+    puts "eco: repair is off for this level, the routed database passes unchanged with these misses"
+    save_stage eco
+    exit
+}
 
 # every instance with its master and place, to find what the ECO touched
 set before [dict create]

@@ -10,6 +10,9 @@ FREE_PORTS = scan_en test_mode
 THREADS = 4
 # the ECO routes every net again, so it takes the cores that the partition's routing has freed
 ECO_THREADS = 8
+# The ECO's routing of run T7 stopped in its third iteration on DRT-1231 (a scan enable pin of the
+# block buffer left without an access point), so the routed top passes unchanged for now.
+ECO_REPAIR = 0
 
 # hardened partition
 BLOCKS = tsa_band
