@@ -130,8 +130,10 @@ R12 on the placed and on the routed top.
        over the splitter column, and the budget split as 2.5% top and 0.5%
        partition.
      - IR check of the top's sign-off on the first routed top
-     - top not run yet; the partition's own VSS drop is 0.553% against
-       its 0.5% share (run B10)
+     - the routed top drops 2.242% against its 2.5% share (run T6), and
+       with the partition's 0.553% the sum is 2.794% against 3% (make
+       check-ir-sum); the partition's own VSS drop is over its 0.5% share
+       (runs B10 and B11)
    * - R11
      - (4,400 + 2,849) / (150 x 90) = 53.7% with the cell area after scan
        and clock tree. About 2,300 hold buffers at SRAM inputs and the
@@ -140,7 +142,7 @@ R12 on the placed and on the routed top.
      - Core sized from the routed area, (4,400 x 1.15 + 2,849) / 0.54 =
        14,650 um², 156 x 94 um, and recomputed from the first placement.
      - utilization check on the first routed partition (make check-physical)
-     - passes at 40.8% on the routed partition (run B10), whose core was
+     - passes at 40.8% on the routed partition (runs B10 and B11), whose core was
        enlarged to 201.204 x 116.100 um because the 54% core did not
        route on M2 to M5; the 54% target is not reached
    * - R12
@@ -152,7 +154,8 @@ R12 on the placed and on the routed top.
      - Outline derived from its pieces, 390 x 196 um, with a 6 um gap and a
        4 um east strip.
      - top floorplan and its check of pin sides and channel widths (make check-physical)
-     - passes at placement (run T6); outline now 484.8 x 244.9 um
+     - passes at placement and on the routed top (run T6); outline now
+       484.8 x 244.9 um
 
 Closed without change
 ---------------------

@@ -220,3 +220,22 @@ session routes every net again from the guides, so the ECO's routing is a
 full one: 781 violations after the first iteration, 2 after the fifth,
 51 minutes at 8 threads with a 21.2 GB peak. The two that stay are the M4
 spacing misses at the abutted buffer SRAMs described above.
+
+Sign-off of B11
+---------------
+
+``signoff run`` of the final database (commit 9bd28ef, with the bench
+tests that answer three of the mutant survivors) ends SIGNOFF OPEN: 25
+checks pass, among them slack (setup +3.97 ps at SS, hold +3.89 ps at
+FF) and electrical, whose port buffer item now passes. Two items stay in
+``signoff/pending``:
+
+::
+
+    fail rules/Metal_Spacing/M4: 2 ... u_buffer.g_macro[1].read_data[0] at 25.780 22.728 um,
+        ... u_buffer.g_macro[3].read_data[0] at 25.780 95.592 um
+    fail drop/VSS: 0.55257 % (at most 0.5), 3.87 mV at macro_clock_buffer7 (116.262, 116.64)
+
+The mutant draw reaches 93.3% of all modules and 90% of the control
+draw (86.7% and 85% with the bench of B10). Neither check's figure moved
+with the ECO, since both come from the placement and grid of B10.

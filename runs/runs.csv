@@ -32,3 +32,9 @@ T4,e52a0a2 with the top flow before 324b507,tsa_top,global route,38.8,0,7.2,0,,,
 T5,e52a0a2 with the top flow before 324b507,tsa_top,global route,25.7,0,7.5,0,,,,,crossing buffers at the driving end; 106 slew misses over 150 ps; detailed route stopped
 T6,324b507,tsa_top,global route,51.6,0,10.0,0,,,,,views of B10 at the clock tree; 345 slew misses over 150 ps; none over 320 ps
 B10,3e305dc,tsa_band,signoff,-1.56,-1.56,-6.2,0,2,6582,,40.8,SIGNOFF OPEN: 23 checks pass; routing ir slack electrical open in signoff/pending; IR VDD 0.436% VSS 0.553%
+B11,2261917,tsa_band,final,3.8,0,4.3,0,2,6683,48901,40.8,B10's routed database through the ECO stage: 15 hold buffers; 6 resized cells; scan_out port buffers; detailed route again in 51 minutes
+B11,9bd28ef,tsa_band,signoff,3.97,0,3.89,0,2,6584,,40.8,SIGNOFF OPEN: 25 checks pass; routing and ir open in signoff/pending; IR VSS 0.553%; mutants 93.3% and 90%
+T6,324b507,tsa_top,final,-26.9,-26.9,-2.6,0,0,2854,26171,89.5,detailed route 0 violations in 93 minutes at 4 threads; timed on the final partition views of B11; 298 slews over 150 ps
+T7,b556f48 with the ECO thread setting of 11b599c,tsa_top,eco,,,,,,,,,ECO of T6 repaired setup to +7.7 ps in its estimate; its detailed route stopped on DRT-1231 after 42 minutes
+T6,11b599c,tsa_top,signoff,-26.4,-26.4,-2.6,0,0,2638,,89.5,first full run SIGNOFF FAIL with 22 checks passed before the top's rows were written; IR 2.242%
+T6,11b599c,tsa_top,signoff,-26.4,-26.4,-2.6,0,0,2638,,89.5,second full run SIGNOFF OPEN: 23 checks pass; slack electrical equiv rtl drc open in signoff/pending; levels open with the partition; IR 2.242%; mutants 93.3% and 95%

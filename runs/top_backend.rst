@@ -163,3 +163,35 @@ The cause was not confirmed in this pass. The top's flow now sets
 ECO_REPAIR = 0, so the routed T6 database passes the ECO stage unchanged
 and sign-off lists its misses. The next attempt should legalise the new
 cells with placement padding and check pin access before routing.
+
+Sign-off of T6
+--------------
+
+The first full ``signoff run`` of the top (commit 11b599c) failed with 22
+checks passed, before the top had rows in ``signoff/pending``:
+
+::
+
+    fail output_setup/func/SS: -0.026403 ns (at least 0), u_band0/out_x[23] to band0_x[23]
+    fail hold/func/FF: -0.002564 ns (at least 0), u_reply_queue.reply_data[72]$_DFF_P_/QN to u_band0/reply_data[72]
+    fail slew/func/SS: 2 pins over; worst output15288/A 0.3897 ns (at most 0.32), output15549/A 0.3226 ns
+    fail macros: 8 of 2308 macro inputs differ from the synthesised netlist: u_band2/scan_in[0], ...
+    fail lef/tsa_band: 11 differences from the LEF that the layout was made with: the obstructions on LVTN, ...
+    fail rule/V7.M7.EN.1: 41 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm'
+
+The LEF item was a configuration fault: sign-off read the final
+partition abstract, while the top was built on the clock-tree abstract,
+which differs only in the extent of its implant obstructions. It now
+reads the latter and passes. ``[[inserted]]`` takes only ports of the
+final netlist (``u_band*/scan_in*`` is refused), so the partitions'
+scan inputs cannot be listed there. In functional mode they carry the
+state of the top's chain flops, since the top's stitching has no gate
+that holds them low outside shift. The V7 markers lie where the M8
+straps cross the ends of the M7 straps, one track wide, at y 1.9 to 4.6
+um and 241.0 to 243.8 um.
+
+The second full run, with these rows in ``signoff/pending``, ends
+SIGNOFF OPEN: 23 checks pass, and equiv, rtl, drc, slack and electrical
+are open. Levels is open because the partition's own run is OPEN. The
+top drops 2.242% from its bumps, and its mutant draw reaches 93.3% and
+95%.

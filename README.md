@@ -13,52 +13,56 @@ shape.
 
 ![tsa_band routed](doc/images/tsa_band_final.png)
 
-The picture is the routed partition of run B10: band buffer SRAMs on the
+The picture is the routed partition of run B11: band buffer SRAMs on the
 west edge, the table SRAMs north and south of the middle, and the output
 registers on the east edge.
 
 ## Status
 
-The RTL is frozen at commit 4140b70 (see RTL freeze below). This pass built
-both levels again from an empty build folder with the flow of commit
-324b507 and the bench of 2e8f105.
+The RTL is frozen at commit 4140b70 (see RTL freeze below). Both levels
+are routed, finished and streamed to GDS, and each has had a full
+`signoff run` in both modes at the slow and fast corners. Nothing is
+signed off.
 
-- The partition is routed, finished and streamed to GDS (run B10), with
-  its core enlarged to 201.204 x 116.100 um so that it routes on M2 to M5.
-  A full `signoff run` of it (commit 3e305dc, both modes, slow and fast
-  corners) ends SIGNOFF OPEN: 23 checks pass, and routing (2 M4 spacing
-  misses), slack (-1.56 ps setup, -6.2 ps hold), electrical (scan
-  outputs without a port buffer) and ir (VSS 0.553% against 0.5%) are
-  open. Each miss stands in `signoff/pending` with its figure, and its
-  cause in `runs/band_backend.rst`. Its figures are in
-  `runs/signoff.csv`.
-- The top reached global routing on the partition's clock-tree views
-  (run T6) with no overflow, +51.6 ps of setup and +10.0 ps of hold. Its
-  first detailed routing reached zero violations, but the database was
-  lost when the route script was edited while the run read it. A second
-  routing was still in its second iteration when this pass ended. The
-  top has no GDS and no sign-off run yet.
-
-Nothing is signed off.
+- Partition (run B11, flow of commit 2261917): B10's routed database
+  went through the new ECO stage, which added 15 hold buffers, resized 6
+  cells and buffered the four scan outputs, and was routed again. Its
+  full `signoff run` (commit 9bd28ef) ends SIGNOFF OPEN with 25 checks
+  passed: setup +3.97 ps at SS, hold +3.89 ps at FF. Open in
+  `signoff/pending`: routing (2 M4 spacing misses at the abutted buffer
+  SRAMs) and ir (VSS 0.553% against 0.5%).
+- Top (run T6, flow of commit 324b507): routed with no violations on
+  the partition's clock-tree views, then finished and timed on the final
+  partition views. Its ECO (run T7) stopped in detailed routing on
+  DRT-1231, so the top's ECO stage now passes the routed database
+  unchanged (ECO_REPAIR = 0). The first full `signoff run` of the top
+  (commit 11b599c) passed 22 checks and failed slack (-26.4 ps output
+  setup, -2.6 ps hold), electrical (two output buffer inputs at 390 and
+  323 ps against 320 ps), equiv and rtl (8 partition scan inputs joined
+  to the top's chains without a gate) and drc (V7.M7.EN.1 at the ends of
+  the M7 straps). Each of these now stands in `signoff/pending` with its
+  figure, and a second full run (commit 11b599c) ends SIGNOFF OPEN with
+  23 checks passed (macros passes once sign-off reads the partition LEF
+  that the top was built with).
+- The project's own checks (`make signoff-checks`) on the routed layouts:
+  scan shift, four-state reset, 64x256, physical and the IR sum pass;
+  flat timing fails (below).
 
 | Item | State |
 |---|---|
 | specification, plan, review tables | `doc/interface.rst`, `doc/plan.rst`, `doc/design_review.rst` (R1 to R12, S1 to S5) |
 | RTL of both levels, full size | frozen at 4140b70, COEF_WIDTH 10 |
-| reference model and testbench (12 runs, 17 tests) | all pass, also on the partition's synthesized and final netlists (gatesim, 24 of 24) |
-| coverage, mutants | 98.9% lines, 98.7% branches; 28 of 30 and 19 of 20 mutants |
-| tsa_band back end | routed with 2 DRC misses, GDS, views (B10) |
-| tsa_band `signoff run` | full run, SIGNOFF OPEN, 4 checks open in `signoff/pending` |
-| tsa_top back end | global route without overflow (T6); detailed route not finished |
-| tsa_top `signoff run` | not run |
-| own sign-off scripts | partition: scan shift and physical checks PASS on the routed layout; top-level and flat checks not run on routed layouts |
-| hand-off views (`make handoff`) | partition: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC built by `make handoff-band`; top not reached |
+| reference model and testbench (12 runs, 19 tests) | all pass, also on the synthesized and final netlists of both levels (gatesim, 24 of 24) |
+| coverage, mutants | top: 98.9% lines, 99.1% branches, mutants 93.3% and 95%; partition: 93.3% and 90% |
+| tsa_band back end | routed with 2 DRC misses, ECO, GDS, hand-off views (B11) |
+| tsa_band `signoff run` | SIGNOFF OPEN, routing and ir in `signoff/pending` |
+| tsa_top back end | routed clean, GDS, hand-off views (T6); ECO not routed (T7) |
+| tsa_top `signoff run` | SIGNOFF OPEN, slack, electrical, equiv, rtl and drc in `signoff/pending` (levels open with the partition) |
+| own sign-off scripts | 7 of 8 pass on the routed layouts; flat timing fails |
+| hand-off views (`make handoff`) | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of both levels |
 
-A clean-clone CI run of 324b507 passed 15 of its 16 steps. The own checks'
-self-test failed, because its damaged partition database (the core cut to
-80% of its height) stayed under the utilization limit with the larger
-core. The cut is now 60%, and a clean-clone CI run of 3e305dc passed all
-16 steps in 22 minutes. Later commits change only documents and records.
+A clean-clone CI run of 11b599c passed all 16 steps in 25 minutes. Later
+commits change only documents and records.
 
 ### RTL freeze
 
@@ -79,15 +83,16 @@ their records in `runs/`.
 | latency at zero delay | at most 88 cycles | 76 cycles (bench_latency_cycles) | bench |
 | loop delay | error of block n used by block n+2 at the latest | 2 blocks (bench_loop_blocks) | bench |
 | loop after a delay wrap | one skip or stuff per sample of drift | 1, 1, 2 and 2 flags for drifts of +1, -1, +2 and -2 samples (wrap_track) | bench |
-| no 64x256 instance | none in any netlist | none in either synthesized netlist, nor in the partition's final and hand-off netlists | CI, B10 |
-| partition setup slack | 0 at SS after routing | -1.56 ps (out_x[16] port, 1 of 135 output endpoints) | B10 sign-off |
-| partition hold slack | 0 at FF after routing | -6.2 ps, 4 endpoints at one table SRAM's address, -13.7 ps in all | B10 sign-off |
-| top setup and hold slack | 0 after routing | +51.6 ps at SS, +10.0 ps at FF, at global route on clock-tree views | T6 |
-| partition cells | about 27,000 (estimate) | 38,713 synthesized, 48,881 routed with taps | S5, B10 |
-| SLVT share | at most 25% of cells | 5.0% in the routed partition | B10 |
-| partition utilization | 54% on the final layout | 40.8% (core 201.204 x 116.100 um) | B10 |
+| no 64x256 instance | none in any netlist | none in the synthesized, final and hand-off netlists of both levels | CI, B11, T6 |
+| partition setup slack | 0 at SS after routing | +3.97 ps (-1.56 ps before the ECO) | B11 sign-off |
+| partition hold slack | 0 at FF after routing | +3.89 ps (-6.2 ps before the ECO) | B11 sign-off |
+| top setup and hold slack | 0 after routing | -26.4 ps at SS (output band0_x[23]), -2.6 ps at FF (u_band0/reply_data[72]), on the final partition views | T6 sign-off |
+| flat setup and hold slack | 0 after routing | func: -26.0 ps at SS (cfg_addr into u_band1), -17.4 ps at FF (reply_data into u_band0) | T6 and B11, make check-flat-sta |
+| partition cells | about 27,000 (estimate) | 38,690 synthesized, 48,901 routed with taps | B11 |
+| SLVT share | at most 25% of cells | 5.0% of the routed partition's cells, 2.8% of the routed top's (taps left out) | B11, T6, make check-physical |
+| partition utilization | 54% on the final layout | 40.8% (core 201.204 x 116.100 um) | B11 |
 | outline | about twice as wide as tall | die 484.8 x 244.9 um (1.98) | T6 |
-| IR drop | 3% per rail (2.5% top, 0.5% partition) | partition VSS 0.553%, VDD 0.436%; top not run | B10 sign-off |
+| IR drop | 3% per rail (2.5% top, 0.5% partition) | top 2.242%, partition VSS 0.553%, sum 2.794% | T6 and B11 sign-off, make check-ir-sum |
 | SRAM macros | 24 in the 64x256 plan | 48 (16 at the top, 8 per partition) | |
 
 The partition is larger than the plan's estimate of 27,000 cells. Its core
@@ -115,7 +120,7 @@ is not committed.
 |---|---|
 | `make ci` | the test command: everything CI runs, logs in `build/ci/` |
 | `make platform` | the run-time ASAP7 platform without the 64x256 shape |
-| `make band` | tsa_band to GDS (stages band-synth to band-finish) |
+| `make band` | tsa_band to GDS (stages band-synth to band-route, band-eco and band-finish) |
 | `make top` | the partition's clock-tree views, then tsa_top to GDS on them |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/`, the partition's views from its final database |
 | `make signoff` | both levels to GDS, hand-off views, `signoff run` of tsa_band then tsa_top, then the project's own checks |
@@ -166,46 +171,72 @@ cannot run, and is seen to fail on its bad input in `tests/cases/` by
 | SLVT share, utilization (R11), outline, pin sides, channels and M7 reservation (R12) | `scripts/check_physical.tcl` | `physical_bad.tcl` |
 | top IR drop from the bumps plus the partition's drop (R10) | `scripts/check_ir_sum.py` | `ir_*_report.json` |
 
-Results so far:
+Results on the routed layouts (partition B11, top T6), from `make
+signoff-checks` after both `signoff run`s:
 
-| Check | Layouts | Result |
-|---|---|---|
-| scan shift | routed partition B10 | PASS, 4 chains of 1,383 flops (5,532), inverting |
-| scan shift | placed partition B4 and top T3 | PASS, 4 chains of 1,383 and 8 chains of 3,034 (24,272) |
-| four-state reset | RTL and both synthesized netlists | PASS |
-| physical | routed partition B10 | PASS (SLVT 5.0%, utilization 40.8%, outline, pin sides) |
-| physical | placements before B1 | PASS at both levels |
-| flat timing | placements before B1, estimated wires | FAIL, -162 ps at SS on cfg_addr into u_band1 |
-| IR sum, flat timing on routed netlists, top checks on the routed top | need the routed top | not run |
+| Check | Result |
+|---|---|
+| scan shift, partition | PASS, 4 chains, 5,532 flops, each with its length and polarity |
+| scan shift, top | PASS, 8 chains, 24,272 flops through all four partitions |
+| four-state reset, RTL and both synthesized netlists | PASS, 3,774 cycles, no control output unknown after reset |
+| 64x256 | PASS, none in 6 netlists (synthesized, final and hand-off of both levels) |
+| physical | PASS at both levels (SLVT 5.0% and 2.8%, utilization 40.8%, outline, pin sides, channels 6.0 um, no wire on the reserved M7 tracks) |
+| IR sum | PASS, 2.794% (top 2.242% plus partition 0.553%), at most 3% |
+| flat timing | FAIL in all four runs (below) |
+
+Flat timing reads both final netlists with each partition copy's SPEF.
+In functional mode it finds -26.0 ps of setup at SS (cfg_addr into
+u_band1's configuration registers, -267 ps in all) and -17.4 ps of hold
+at FF (the reply queue into u_band0's reply_data, -277 ps in all). Both
+are worse than the top's sign-off on the partition views (-26.4 ps on one
+output, -2.6 ps of hold). The difference was not traced in this pass.
+The top's tree was balanced on the partition's clock-tree views, whose
+clock path is 3 to 14 ps longer than the final partition's. In shift mode it also fails setup by up to 1,010 ps.
+Those paths start at scan_en and rst_n: the script moves scan_en's case
+analysis from the port to the scan flops, so that clock gates pass the
+clock, which leaves scan_en timed into the gates that hold the scan
+outputs, and rst_n reaches the partitions' flops directly in test mode
+under the 909 ps max delay of the shift constraints. Sign-off, which
+holds scan_en at the port, passes shift setup at both levels.
 
 ## Open items and known weaknesses
 
-- The top's detailed routing, finish, GDS, views and full `signoff run`
-  are not done, so the top's sign-off, flat timing on routed netlists,
-  the IR sum of both levels (R10) and `make handoff` of the top have not
-  run. The top's first detailed routing (from T6) reached zero
-  violations after 95 minutes, and its database was lost because
-  `flow/common/route.tcl` was edited while that run still read it.
+- Top misses, each in `signoff/pending` with its figure (run T6): -26.4
+  ps of setup at the output band0_x[23] and two output buffer inputs
+  over the 320 ps slew limit, all on wires that detoured in detailed
+  routing; -2.6 ps of hold at u_band0/reply_data[72]; V7.M7.EN.1 where
+  the M8 straps cross the ends of the one-track M7 straps at the north and
+  south core edges, which needs a change of the top grid; and 8 partition
+  scan inputs that the flow joins to the top's chains without the gate
+  that holds them low outside shift, so equiv and rtl find them changed
+  in functional mode.
+- The top's ECO (run T7) repaired the setup and slew misses in its own
+  estimate, but its detailed route stopped on DRT-1231 at the SE pin of a
+  block buffer scan flop that the ECO did not touch. Its cause is not
+  confirmed. The top sets ECO_REPAIR = 0 until the ECO routes.
+- Flat timing fails at both corners in functional mode (-26.0 ps setup,
+  -17.4 ps hold) and in shift mode (see the project's checks above).
 - Partition misses, each in `signoff/pending`: two M4 spacing misses
   where `read_data[0]` of the upper SRAM in each buffer stack meets the
   lower SRAM's obstruction (the stacks abut; the fix is a gap between
-  them in the floorplan), -1.56 ps of setup on `out_x[16]`, -6.2 ps of
-  hold at four address inputs of one table SRAM, the four scan outputs
-  leaving from their AND gate with no port buffer, and a VSS drop of
-  0.553% against 0.5%. No ECO was run on the routed partition.
+  them in the floorplan, which needs a new placement and a new top), and
+  a VSS drop of 0.553% against 0.5% at an SRAM clock buffer on the north
+  edge.
+- A detailed route started in a new session routes every net again, so
+  each ECO costs a full route (51 minutes for the partition at 8
+  threads). Extraction in the ECO's own session rewrote the routed wires
+  and left 730,000 violations, so extraction runs in a session of its
+  own.
 - The partition core (201.204 x 116.100 um) leaves the utilization at
   40.8% against the 54% target, because the 54% core did not route on M2
   to M5. The top outline grew to 484.8 x 244.9 um with it.
-- The top is built on the partition's clock-tree views, while sign-off
-  reads the views of the final partition. The final views' clock tree
-  path is 3 to 14 ps shorter (latest arrival 337.2 against 343.6 ps at
-  the slow corner, 207.1 against 210.3 ps at the fast corner), which the
-  top's sign-off will show at the partition pins.
-- At the top, 345 nets stay over the flow's own 150 ps slew limit after
-  global routing (none over the cells' 320 ps): inputs of ``u_band1``
-  and ``u_band3`` at the far end of a 203 um crossing, and output port
-  buffers. The top's shares of the partition's port budgets are
-  reported by `flow/tsa_top/budgets.tcl` and are not met on the far
+- The top is built on the partition's clock-tree views, while its ECO,
+  finish and sign-off read the views of the final partition. The final
+  views' clock tree path is 3 to 14 ps shorter.
+- At the top, 298 nets stay over the flow's own 150 ps slew limit after
+  routing, mostly inputs of ``u_band1`` and ``u_band3`` at the far end
+  of a 203 um crossing. The top's shares of the partition's port budgets
+  are reported by `flow/tsa_top/budgets.tcl` and are not met on the far
   partitions at placement.
 - The reset synchronizer's last stage drives the four partitions' rst_n
   pins from the splitter column. A copy of the last stage per partition
@@ -213,11 +244,24 @@ Results so far:
   by a cycle.
 - Detailed routes of the partition take about 20 GB each, and one was
   killed by the kernel when three ran side by side (B7).
-- Two mutants survive in the draw of all modules (a reset term in a clock
-  gate enable, and a bit of the request-pending count that never reaches
-  3), and one in the control draw (an inverted bit of the stored wrap flag,
-  which flips back every other update). All are equivalent by reasoning,
-  not proved.
+- In the top's mutant draw two mutants survive among all modules (a reset
+  term in a clock gate enable, and a bit of the request-pending count that
+  never reaches 3) and one in the control draw (an inverted bit of the
+  stored wrap flag, which flips back every other update). All are
+  equivalent by reasoning, not proved.
+- In the partition's draw, three survivors are equivalent by reasoning,
+  not proved: a quadrant-2 cosine bit of the phase table (quadrants 1 and
+  2 are never read), a reset value of the table access flag (the
+  registers it loads are reloaded before any product is used), and the
+  reset term of the loop's step-1 clock gate (what it clocks is rewritten
+  before it is read). A fourth, a read strobe raised without cfg_valid,
+  is not equivalent: the partition would raise rsp_valid with no request,
+  which the top never samples, so only a bench at the partition's ports
+  can catch it, and none is written yet.
+- After a one-cycle reset in test mode, the bench does not judge the
+  outputs of the next two cycles. The specification gives output timing
+  only for a reset through the synchronizer, and in this case the four
+  bands emit one word of the block in flight.
 - The scan shift simulation uses own flip-flop and clock gate models
   written from the Liberty functions, because the kit's models pass data
   through two flops in one edge behind a clock tree in zero-delay
