@@ -106,3 +106,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are added by the flow after synthesis"
+
+# the top samples rsp_valid only two cycles after its own reads, so the partition's
+# configuration port is checked on its own as well
+[[extra_bench]]
+top = "tsa_band_port_tb"
+files = ["tests/tsa_band_port_tb.sv"]
+plusargs = ["+test=config_ports"]

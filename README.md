@@ -22,7 +22,8 @@ registers on the east edge.
 The RTL is frozen at commit 4140b70 (see RTL freeze below). Both levels
 are routed, finished and streamed to GDS, and each has had a full
 `signoff run` in both modes at the slow and fast corners. Nothing is
-signed off.
+signed off. `make signoff` was not run in one go from an empty build in
+this pass; the results below come from its targets run stage by stage.
 
 - Partition (run B11, flow of commit 2261917): B10's routed database
   went through the new ECO stage, which added 15 hold buffers, resized 6
@@ -31,7 +32,8 @@ signed off.
   passed: setup +3.97 ps at SS, hold +3.89 ps at FF. Open in
   `signoff/pending`: routing (2 M4 spacing misses at the abutted buffer
   SRAMs) and ir (VSS 0.553% against 0.5%).
-- Top (run T6, flow of commit 324b507): routed with no violations on
+- Top (run T6, routed with the flow of commit 324b507 and finished with
+  that of 11b599c): routed with no violations on
   the partition's clock-tree views, then finished and timed on the final
   partition views. Its ECO (run T7) stopped in detailed routing on
   DRT-1231, so the top's ECO stage now passes the routed database
@@ -255,9 +257,12 @@ holds scan_en at the port, passes shift setup at both levels.
   registers it loads are reloaded before any product is used), and the
   reset term of the loop's step-1 clock gate (what it clocks is rewritten
   before it is read). A fourth, a read strobe raised without cfg_valid,
-  is not equivalent: the partition would raise rsp_valid with no request,
-  which the top never samples, so only a bench at the partition's ports
-  can catch it, and none is written yet.
+  raises rsp_valid with no request, which the top never samples. The
+  partition's own bench of its configuration port
+  (`tests/tsa_band_port_tb.sv`, an extra bench of the partition's
+  sign-off) catches it, and the partition's draw then reaches 96.7% and
+  90% (a bench and mutants run only). The full partition run of B11
+  predates that bench, so its gatesim and coverage have not run with it.
 - After a one-cycle reset in test mode, the bench does not judge the
   outputs of the next two cycles. The specification gives output timing
   only for a reset through the synchronizer, and in this case the four
