@@ -63,8 +63,8 @@ this pass; the results below come from its targets run stage by stage.
 | own sign-off scripts | 7 of 8 pass on the routed layouts; flat timing fails |
 | hand-off views (`make handoff`) | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of both levels |
 
-A clean-clone CI run of 11b599c passed all 16 steps in 25 minutes. Later
-commits change only documents and records.
+A clean-clone CI run of d0fc635 passed all 16 steps in 19 minutes. Later
+commits change only documents.
 
 ### RTL freeze
 
