@@ -132,7 +132,7 @@ proc driver_of {net} {
 # Tree nets whose pins lie on both sides of a macro, level with it, are routed around it on M4 and M5
 # (160 um for a 22 um leaf, 227 ps of slew). The pins beyond the macro, seen from the driver, move to a
 # copy of the driving buffer placed among them and fed from the same net.
-proc split_straddling_clock_nets {} {
+proc split_straddling_clock_nets {{leaves_only 0}} {
     set block [ord::get_db_block]
     set macros {}
     foreach inst [$block getInsts] {
@@ -145,6 +145,7 @@ proc split_straddling_clock_nets {} {
         if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
         set driver [driver_iterm $net]
         if {$driver eq "NULL" || ![is_tree_cell [$driver getInst]]} continue
+        if {$leaves_only && ![is_clock_leaf $net]} continue
         lassign [iterm_center $driver] driver_x
         foreach macro $macros {
             set far {}
@@ -158,8 +159,14 @@ proc split_straddling_clock_nets {} {
             }
             if {![llength $far]} continue
             set buffer_inst [$driver getInst]
-            set copy [odb::dbInst_create $block [$buffer_inst getMaster] [$buffer_inst getName]_far$split]
-            set copy_net [odb::dbNet_create $block [$net getName]_far$split]
+            # a later call must not reuse the names of an earlier one
+            set suffix 0
+            while {[$block findInst [$buffer_inst getName]_far$suffix] ne "NULL"
+                    || [$block findNet [$net getName]_far$suffix] ne "NULL"} {
+                incr suffix
+            }
+            set copy [odb::dbInst_create $block [$buffer_inst getMaster] [$buffer_inst getName]_far$suffix]
+            set copy_net [odb::dbNet_create $block [$net getName]_far$suffix]
             $copy_net setSigType CLOCK
             [$copy findITerm A] connect [[$buffer_inst findITerm A] getNet]
             [$copy findITerm Y] connect $copy_net
@@ -178,6 +185,107 @@ proc split_straddling_clock_nets {} {
             incr split
             break
         }
+    }
+    return $split
+}
+
+# a leaf of the built tree: driven by a tree buffer or inverter, with no tree cell among its loads that
+# drives a net (the tree builder's dummy loads drive none)
+proc is_clock_leaf {net} {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
+        return 0
+    }
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL" || ![is_tree_cell [$driver getInst]]} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || ![is_tree_cell [$iterm getInst]]} continue
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+# Clock pins farther than reach_um (Manhattan) from the buffer that drives them move to a copy of that
+# buffer placed at their centre and fed from the same net; a copy's own far pins move again. Only the end
+# pins of the tree move (registers, clock gates, SRAM buffers), never a tree buffer, since a moved buffer
+# clocks its whole subtree late (B21). When every end pin of a net is far, the half farther from the
+# driver along the longer side of their box moves, so that each step leaves a net fewer pins.
+# The tree builder stops cutting a small gated net at 15 pins a region, and repair and legalization move
+# registers after the tree is built: B20 had four table registers 62 um from their leaf buffer (79.4 ps of
+# clock slew at TT, at most 60), B22 one at 61.8 um (86.0 ps at global route) and a clock gate at 58.7 um
+# (60.6 ps), where pins within 49 um stayed under 33 ps.
+proc split_far_clock_sinks {reach_um} {
+    set block [ord::get_db_block]
+    set reach [dbu $reach_um]
+    set queue {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
+        set driver [driver_iterm $net]
+        if {$driver ne "NULL" && [is_tree_cell [$driver getInst]]} {
+            lappend queue $net
+        }
+    }
+    set split 0
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        set driver [driver_iterm $net]
+        lassign [iterm_center $driver] driver_x driver_y
+        set sinks {}
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT" || [is_tree_cell [$iterm getInst]]} continue
+            lassign [iterm_center $iterm] x y
+            set sink [list $iterm $x $y]
+            lappend sinks $sink
+            if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+                lappend far $sink
+            }
+        }
+        if {![llength $far]} continue
+        if {[llength $far] == [llength $sinks] && [llength $far] > 1} {
+            set xs [lmap sink $far {lindex $sink 1}]
+            set ys [lmap sink $far {lindex $sink 2}]
+            set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+            set sorted [lsort -integer -index $axis $far]
+            set half [expr {[llength $sorted] / 2}]
+            set low [lrange $sorted 0 [expr {$half - 1}]]
+            set high [lrange $sorted $half end]
+            set driver_at [expr {$axis == 1 ? $driver_x : $driver_y}]
+            set low_mid [lindex $low [expr {[llength $low] / 2}] $axis]
+            set high_mid [lindex $high [expr {[llength $high] / 2}] $axis]
+            set far [expr {abs($high_mid - $driver_at) > abs($low_mid - $driver_at) ? $high : $low}]
+        }
+        set buffer_inst [$driver getInst]
+        set suffix 0
+        while {[$block findInst [$buffer_inst getName]_part$suffix] ne "NULL"
+                || [$block findNet [$net getName]_part$suffix] ne "NULL"} {
+            incr suffix
+        }
+        set copy [odb::dbInst_create $block [$buffer_inst getMaster] [$buffer_inst getName]_part$suffix]
+        set copy_net [odb::dbNet_create $block [$net getName]_part$suffix]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect [[$buffer_inst findITerm A] getNet]
+        [$copy findITerm Y] connect $copy_net
+        set sum_x 0
+        set sum_y 0
+        foreach sink $far {
+            lassign $sink iterm x y
+            incr sum_x $x
+            incr sum_y $y
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+        $copy setPlacementStatus PLACED
+        puts "clock: [llength $far] of [llength $sinks] end pins of [$net getName] beyond [format %.1f $reach_um] um moved to [$copy getName]"
+        lappend queue $net $copy_net
+        incr split
     }
     return $split
 }

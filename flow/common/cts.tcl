@@ -26,6 +26,9 @@ foreach line [attach_macro_clocks $detached] {
     puts "clock: $line"
 }
 split_straddling_clock_nets
+if {$::env(CLOCK_SINK_REACH) ne ""} {
+    split_far_clock_sinks $::env(CLOCK_SINK_REACH)
+}
 report_cts
 
 # The SDC drives clk with a BUFx2 like every input, and the root buffer stands amid the sinks, 80 um
@@ -52,6 +55,17 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_ga
 hold_input_buffers 0
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
+# Repair and legalization move registers after the tree is built: in B19 ten table registers had moved
+# beyond a table SRAM from their leaf buffer (68 ps of clock slew at TT, at most 60). Only end pins move
+# now, since a moved pin of a net high in the tree clocks a whole subtree late (B21), and hold is repaired
+# again.
+if {$::env(CLOCK_SINK_REACH) ne ""
+        && [split_straddling_clock_nets 1] + [split_far_clock_sinks $::env(CLOCK_SINK_REACH)] > 0} {
+    detailed_placement
+    estimate_parasitics -placement
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    detailed_placement
+}
 global_connect
 check_placement -verbose
 

@@ -49,6 +49,20 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
+# Repair and legalization here move registers away from their clock buffers once more (B22: one table
+# register 61.8 um from its buffer, 86.0 ps of clock slew at TT): far end pins get a copy of their buffer,
+# routed before hold is repaired against it.
+if {$::env(CLOCK_SINK_REACH) ne "" && [split_far_clock_sinks $::env(CLOCK_SINK_REACH)] > 0} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+}
+
 # incremental routes leave what they cannot fit; a full routing with its own iterations takes it up
 if {[overflowing_gcells repaired] > 0} {
     global_route -allow_congestion -verbose

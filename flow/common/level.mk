@@ -5,6 +5,8 @@ THREADS ?= 8
 ROUTE_DRC_LIMIT ?= 0
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 5
+# clock pins farther than this (um) from their tree buffer get a copy of it; empty for none
+CLOCK_SINK_REACH ?=
 # repair is the default and is named in the key only when it is off
 ECO_REPAIR ?= 1
 # an empty limit keeps the level's own slew limit in the ECO's repair

@@ -62,7 +62,10 @@ PLACE_SETTINGS = SETUP_MARGIN MAX_FANOUT
 CLOCK_LAYER = M5
 CLOCK_BUFFER = BUFx12
 HOLD_MARGIN = 10
-CTS_SETTINGS = CLOCK_LAYER CLOCK_BUFFER HOLD_MARGIN
+# clock pins farther than this from their tree buffer get a copy of it after the tree is built, after its
+# repair and after the repair at global route
+CLOCK_SINK_REACH = 40
+CTS_SETTINGS = CLOCK_LAYER CLOCK_BUFFER HOLD_MARGIN CLOCK_SINK_REACH
 
 # routing: signals on M2 to M5, since M1 holds the cell pins and rails and M6 and up belong to the top
 MAX_ROUTING_LAYER = M5
