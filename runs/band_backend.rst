@@ -614,3 +614,34 @@ detailed route at the end of this pass; the clock slews of the partition
 stay open. Two settings of the tree builder were tried on the same
 placement and did not help: a sink cluster diameter of 30 um (52 clock pins
 over 50 ps instead of 4) and, with it, clusters of 10 sinks (unchanged).
+
+Clock end pins split by their distance (run B23, the run from an empty build)
+------------------------------------------------------------------------------
+
+B22's global-route database, read at TT with the global routes (the same
+query on B20's final layout with sign-off's TT parasitics gives sign-off's
+79.4 ps), had two clock pins over 60 ps: ``u_config.table_data[0]`` at
+86.0 ps and the clock gate ``u_detector.g_entry[3].u_upper_gate`` at
+60.6 ps. The first was the far one of three registers left on a leaf
+after the median split (64 um apart, the driver at one end); the second
+sat 58.7 um from its buffer on a net that also drives a tree buffer, so
+the leaves-only split passed it by. Of the 597 leaves, only these and
+three others had a pin more than 40 um from their buffer; pins within
+49 um stayed under 33 ps.
+
+Commit f157ba2 replaces the span test with a distance test: any end pin
+of the tree (register, clock gate, SRAM clock buffer, never a tree
+buffer) more than 40 um from the buffer that drives it moves to a copy of
+that buffer placed at the centre of the far pins and fed from the same
+net; a copy's own far pins move again, and where every end pin of a net
+is far, the farther half moves, so each step leaves a net fewer pins. The
+test runs after the tree, after its repair and after the repair at global
+route, each time with hold repaired after it.
+
+On B20's placement (same RTL and stages up to placement, so the same
+database as an empty build gives), the tree stage moved seven groups of
+pins (the two table write leaves, the detector clock gate, the input
+gate's clock gate behind a delay buffer and three single registers);
+global route found none left to move. Global route: no overflow, setup
++7.9 ps at SS, hold +9.9 ps at FF, and at most 34.1 ps of TT clock slew on
+the global routes (B20: 87.2 ps, B22: 86.0 ps).
