@@ -82,6 +82,15 @@ if {!$::clock_tree_built && $dropped != 2} {
 }
 puts "views: [file tail $view] from $source, $kept clock tree path groups kept, $dropped dropped"
 
+# The level above balances its own registers against this level's mean register latency, which the
+# ports' budgets count from. The Liberty clock tree paths give only the earliest and the latest sink
+# (210 and 315 ps at SS in run B23, with the mean at about 265).
+set mean [expr {$::clock_tree_built ? [mean_clock_arrival [get_name [lindex [all_clocks] 0]]] : 0.0}]
+set latency_file [open $::env(VIEWS_DIR)/${name}_$corner.clock w]
+puts $latency_file [format "mean_register_clock_latency_ps %.1f" $mean]
+close $latency_file
+puts [format "views: mean register clock latency %.1f ps at the %s corner" $mean $corner]
+
 # The reserved M7 tracks are obstructions only to keep the router off them. The LEF has to show them
 # free, so they go from this session's copy, and the shapes are written as drawn.
 set block [ord::get_db_block]

@@ -85,7 +85,7 @@ sta::worst_slack_cmd max
 # after the partition's register clock; an output's is the time from the pin to the top's capture,
 # with the setup uncertainty left out as in the partition's check.
 set out [open $stage_dir/${stage}_budgets.rpt w]
-puts $out [format "stage %s, clock period %.1f ps, setup uncertainty %.1f ps, partition clock tree %.1f ps" \
+puts $out [format "stage %s, clock period %.1f ps, setup uncertainty %.1f ps, partition mean register latency %.1f ps" \
     $stage $period $uncertainty $tree]
 if {$::clock_tree_built} {
     lassign [::clock_arrival::measure $clock] name pins means

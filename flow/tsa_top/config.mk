@@ -19,7 +19,8 @@ BLOCKS = tsa_band
 BLOCK_PARAMETERS = COEF_WIDTH
 ABSTRACT_SOURCE ?= final
 BLOCK_VIEW_DIR = $(if $(filter final,$(ABSTRACT_SOURCE)),build/tsa_band/views,build/tsa_top/abstract)
-BLOCK_VIEWS = $(BLOCK_VIEW_DIR)/tsa_band.lef $(BLOCK_VIEW_DIR)/tsa_band_slow.lib $(BLOCK_VIEW_DIR)/tsa_band_fast.lib
+BLOCK_VIEWS = $(BLOCK_VIEW_DIR)/tsa_band.lef $(BLOCK_VIEW_DIR)/tsa_band_slow.lib $(BLOCK_VIEW_DIR)/tsa_band_fast.lib \
+    $(BLOCK_VIEW_DIR)/tsa_band_slow.clock
 BLOCK_GDS = build/tsa_band/final.gds
 # the ECO and finishing stages read the final partition's views (make band-views)
 FINAL_BLOCK_VIEW_DIR = build/tsa_band/views

@@ -49,8 +49,11 @@ proc after_clock_tree {} {
     set partition_roots [list [clock_buffer partition_clock_root_buffer $port_net $root_net [list [$pin xMin] [$pin yMin]]]]
 
     # Delay buffers ahead of the top's tree or of the partition branch, until the top's registers are
-    # clocked TOP_CLOCK_LEAD before the partitions' registers, whose latency inside is the views' clock
-    # tree path. The lead goes to the partition inputs, whose budgets are the tighter ones.
+    # clocked TOP_CLOCK_LEAD before the partitions' mean register. The lead goes to the partition inputs,
+    # whose budgets are the tighter ones. Balanced on the views' latest register instead (run T13), the
+    # partitions' registers came 50 ps early on average, and the routed branch to their clock pins was
+    # another 45 ps faster than its estimate, so flat timing's port reference fell 77 ps before the
+    # top's registers and the bin inputs missed hold.
     read_constraints
     set inside [partition_clock_tree]
     set chain {}
@@ -246,16 +249,14 @@ proc partition_clock_arrival {corner} {
     return [sta::time_sta_ui [expr {$total / $count}]]
 }
 
-# rising clock tree path of the partition's slow view, in ps
+# mean register clock latency of the partition's slow view, in ps
 proc partition_clock_tree {} {
-    set view $::env(BLOCK_VIEW_DIR)/[lindex $::env(BLOCKS) 0]_slow.lib
+    set view $::env(BLOCK_VIEW_DIR)/[lindex $::env(BLOCKS) 0]_slow.clock
     set in [open $view]
     set text [read $in]
     close $in
-    if {![regexp {timing_type\s*:\s*max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} \
-            $text -> delay]} {
-        puts "clock: $view has no clock tree path, so the partitions count as registers"
-        return 0.0
+    if {![regexp {mean_register_clock_latency_ps\s+([0-9.]+)} $text -> delay]} {
+        error "clock: $view gives no mean register clock latency"
     }
     return $delay
 }
