@@ -6,7 +6,8 @@ memory release withdraws. Both buffers are therefore built on
 ``fakeram7_128x64``, and the coefficient tables stay on ``fakeram7_256x32``.
 The block buffer at the top and the band buffer in each partition keep the
 cycle latency of the 64x256 plan. The figures below compare the banking as
-built (top of run T6, partition of run B11) with the 24 macros of the plan.
+built (run T13 with its partition B23, the run of release 1.0) with the
+24 macros of the plan.
 
 Macro shapes
 ------------
@@ -15,7 +16,7 @@ Sizes and pins are read from the kit's LEF as installed
 (``$FLOW_HOME/platforms/asap7/lef``). That folder still holds
 ``fakeram7_64x256.lef``. The run-time platform that ``make platform`` builds
 leaves the shape out, and no netlist of either level holds an instance of it
-(synthesized, final and hand-off netlists of runs T6 and B11, ``make
+(synthesized, final and hand-off netlists of runs T13 and B23, ``make
 check-64x256-all``).
 
 =================  ============  ======  =================  ========  ===========  =========
@@ -54,8 +55,8 @@ Level, 64x256 plan     Macros                       Count   Area um²  Signal pi
 block                  8 x 64x256, 16 x 256x32      24      18,066.7  5,368        51.2 mW
 =====================  ===========================  ======  ========  ===========  ========
 
-As built, the top holds 16 ``fakeram7_128x64`` (run T6) and each partition
-four ``fakeram7_128x64`` and four ``fakeram7_256x32`` (run B11). The counts
+As built, the top holds 16 ``fakeram7_128x64`` (run T13) and each partition
+four ``fakeram7_128x64`` and four ``fakeram7_256x32`` (run B23). The counts
 are those of the hand-off netlists.
 
 =====================  ===========================  ======  ========  ===========  ========
@@ -104,7 +105,7 @@ bit drives more than 64 data bits. With the band selects of the lane
 rotation this comes to 96 select registers, where a single copy would need
 7. The block buffer with its lane rotation and crossbar synthesizes to
 5,086 standard cells besides its 16 macros, in the top's synthesis of run
-T6. No 64x256 version was synthesized, so the logic that the rebanking adds
+T13. No 64x256 version was synthesized, so the logic that the rebanking adds
 is not measured against one.
 
 Read after block complete. A bank is read only once its block is complete,
@@ -148,30 +149,15 @@ band buffer read data register    71            71
 output register (bandN_*)         76            76
 ================================  ============  ========
 
-The testbench measures the figures on the RTL. The repository has no make
-target for the testbench outside ``signoff run``, so its workload run was
-built with Verilator directly from the checkout at commit 17be243 (RTL
-frozen at 4140b70), with the clock gate model of the project's cell models
-renamed to the LVT cell that the RTL instantiates::
-
-    sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' tb/tsa_sequential_cells.sv > cells_L.sv
-    verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
-        --timescale 1ns/1ps --top-module tsa_tb -Mdir obj -o bench \
-        cells_L.sv sim/fakeram7_128x64.sv sim/fakeram7_256x32.sv \
-        <the files of designs/tsa_top.json> tb/tsa_model_pkg.sv tb/tsa_tb.sv
-    obj/bench +test=workload +period_ns=0.909
-
-The run prints::
+The testbench measures these figures. In the run of record (runs T13
+and B23, commit 441c6e8) its workload test printed the same lines on the
+RTL in sign-off's bench and, in sign-off's gatesim, on the final netlist
+of each level from four starting states::
 
     FIGURE block_cycles 68
     FIGURE latency_cycles 76
     FIGURE loop_blocks 2
-    FIGURE sustained_from_ns 968.2
-    FIGURE sustained_to_ns 2770.0
-    run workload: 3336 cycles, 28 slots, 5 skips, 4 stuffs, 0 words lost at the request queue
-    BENCH PASS
 
 The first output word leaves 76 cycles after the first input word, against
 the specification's 88, and a block leaves every 68 cycles. The error of
-block n sets the rotation of block n+2. The same three figures stand in the
-top's sign-off of run T6 (commit 11b599c).
+block n sets the rotation of block n+2.

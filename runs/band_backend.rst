@@ -645,3 +645,30 @@ gate's clock gate behind a delay buffer and three single registers);
 global route found none left to move. Global route: no overflow, setup
 +7.9 ps at SS, hold +9.9 ps at FF, and at most 34.1 ps of TT clock slew on
 the global routes (B20: 87.2 ps, B22: 86.0 ps).
+
+The same stages ran again from an empty build in the run of record (clone
+of commit 441c6e8 beside the lock, ``make signoff SIGNOFF_FLAGS=--record``;
+runs/release.rst) and gave the same placement and tree databases, byte for
+byte, and the same global-route report. Detailed routing took 65 minutes
+at 8 threads to 0 violations (B20: 97). On the extracted routes setup was
++14.9 ps at SS and hold +1.2 ps at FF, so the ECO had nothing to mend.
+
+==============================  ===========  ===========
+Figure (sign-off)               B20          B23
+==============================  ===========  ===========
+TT clock slew, worst pin        79.4 ps      32.4 ps
+pins over 60 ps                 4            0
+setup at SS                     +26.6 ps     +20.7 ps
+hold at FF                      +3.8 ps      +1.2 ps
+worst data slew at SS           under 320    302.5 ps
+utilization                     53.5%        53.5%
+placed cells                    44,981       45,044
+verdict                         FAIL         PASS
+==============================  ===========  ===========
+
+The hold figure is thin. Its path runs from ``u_phase.lane_address[28]``
+to the address pin of table SRAM 3, whose clock arrives 79 ps after the
+launching register's and which needs 50 ps of hold; the path already
+holds three hold buffers. The worst hold at global route was +9.9 ps, and
+the ECO repairs only negative slack, so the margin lost in detailed
+routing was not restored.

@@ -465,3 +465,38 @@ its -j2, ``make top handoff`` started the hand-off beside the top's build,
 and the hand-off stopped at the top's missing final database. The two now
 run one after the other (commit e388ada), and the hand-off and sign-off of
 T12 were run by ``make signoff-tsa_top`` at that commit on the same build.
+
+Top on B23 (run T13)
+--------------------
+
+T13 is the top of the run of record (runs/release.rst), built on B23's
+final views. Global routing had no overflow, with +106.7 ps of setup at SS
+and +9.4 ps of hold at FF; detailed routing took 35 minutes at 8 threads
+to 0 violations; the ECO had nothing to mend. Sign-off passed with +87.8
+ps of setup and +7.3 ps of hold.
+
+Flat timing failed hold at the bin inputs (-7.5 ps at FF), and the final
+budget report put three port classes over their partition budgets that
+global route had inside them:
+
+::
+
+    u_band0  reply_data*  input    200.0   205.0    -5.0  u_band0/reply_data[56]
+    u_band1  cfg_*        input    360.0   395.3   -35.3  u_band1/cfg_wdata[4]
+    u_band3  feed_*       input    350.0   368.3   -18.3  u_band3/feed_y[41]
+
+Both come from the clock balance between the top's registers and the
+partitions'. The tree stage counted the partitions' latency as the views'
+max_clock_tree_path (314.6 ps at SS), which is that of their latest
+register, where their mean register is at about 265 ps. The routed branch
+to the partition clock pins was also 43 to 52 ps faster than its estimate
+at the tree stage (pins at 208.4 ps estimated, 156.5 to 165.1 ps
+extracted), where T12's was 4 to 26 ps faster. Flat, the path into
+``u_band1``'s cfg_wdata[4] kept +202.5 ps of setup at SS, so the budget
+misses are those of the report's reference, not of the silicon path; the
+hold miss is real at the ports, since flat timing counts the port
+reference from all the block's registers (see runs/release.rst).
+
+Commit 4450157 makes the partition's views write their mean register
+latency for each corner, and the top's tree and budget report count from
+it.

@@ -1,0 +1,141 @@
+Run of record B23 and T13
+=========================
+
+``make signoff SIGNOFF_FLAGS=--record`` ran once from a clean clone of
+commit 441c6e8, made beside the lock so that sign-off compared it, with an
+empty build folder and 15 cores. It built the partition from synthesis to
+its views, signed it off beside the top's build, built the top on the
+partition's final views, wrote the hand-off, signed off the top and ran
+the project's own checks. It started at 19:00:17 and ended at 22:13:02,
+3 hours 13 minutes in all. The only change in the clone is
+runs/signoff.csv, which ``--record`` wrote.
+
+=================================  ===========  ==============================
+Step                               Ended at     Time
+=================================  ===========  ==============================
+partition synthesis to placement   19:11        11 min
+partition tree, global route       19:36        25 min
+partition detailed route           20:41        65 min at 8 threads
+partition ECO (nothing to mend),   20:47        6 min
+finish, views
+partition sign-off                 21:01        14 min, beside the top's build
+top synthesis to global route      20:55        8 min
+top detailed route                 21:29        35 min at 8 threads
+top ECO (nothing to mend),         21:35        6 min
+finish, hand-off
+top sign-off                       22:02        27 min
+own checks                         22:13        11 min
+=================================  ===========  ==============================
+
+Verdicts
+--------
+
+=========  ==============  =============================================
+Level      Verdict         Checks
+=========  ==============  =============================================
+tsa_band   SIGNOFF PASS    28 passed; frozen, antenna, rebuilt, levels,
+                           faults and record not applicable
+tsa_top    SIGNOFF PASS    29 passed; frozen, antenna, rebuilt, faults
+                           and record not applicable
+hand-off   HANDOFF PASS    24 files, the partition views the same as those
+                           the top was built on
+=========  ==============  =============================================
+
+``signoff run --release`` was then run at each level on the same build,
+each with its own output folder. The partition gave SIGNOFF PASS with 29
+checks passed, record now compared and passing. The top's release run is
+entered below.
+
+Figures of the two sign-off runs:
+
+==============================  =====================  =====================
+Figure                          tsa_band (B23)         tsa_top (T13)
+==============================  =====================  =====================
+setup slack, func SS            +20.7 ps               +87.8 ps
+hold slack, func FF             +1.2 ps                +7.3 ps
+setup slack, shift SS           +1,993.6 ps            +1,711.5 ps
+clock slew at TT, worst pin     32.4 ps (at most 60)   48.2 ps
+IR drop                         0.181% (share 0.5%)    1.571% (share 2.5%)
+power at TT, workload           25.5 mW                138.6 mW
+die                             18,268 um²             92,924 um²
+                                (at most 18,300)       (at most 93,000)
+utilization                     53.5%
+placed cells                    45,044                 18,188
+synthesized cells               38,728                 10,905
+DRC                             0                      0
+line and branch coverage        98.7%, 98.9%           99.0%, 99.2%
+mutants, all and control        96.7%, 90%             93.3%, 95%
+==============================  =====================  =====================
+
+The bench printed ``FIGURE latency_cycles 76``, ``FIGURE block_cycles 68``
+and ``FIGURE loop_blocks 2`` on the RTL and, in gatesim, on the final
+netlists of both levels (the workload test from four starting states at
+each level).
+
+Own checks
+----------
+
+=================================  ======  ==================================================
+Check                              Result  Figures
+=================================  ======  ==================================================
+scan shift, partition              PASS    4 chains, 5,552 flops
+scan shift, top                    PASS    8 chains, 24,352 flops
+four-state reset, RTL              PASS    3,774 cycles, no control output unknown
+four-state reset, netlists         PASS    the same on both synthesized netlists
+64x256                             PASS    none in 6 netlists
+flat timing                        FAIL    hold -7.2 ps at SS and -7.5 ps at FF, both modes
+physical                           PASS    partition 53.5%, SLVT 5.5% and 3.1% of cells,
+                                           channels 6.0 um, no wire on the free M7 tracks
+IR sum                             PASS    1.752% (at most 3%)
+mutant proofs                      PASS    partition 106 and top 11 proved
+=================================  ======  ==================================================
+
+Flat timing fails hold at the top's bin inputs
+-----------------------------------------------
+
+Setup passes everywhere (func SS +21.3 ps, inside ``u_band2``). Hold
+fails in all four runs at the top's input registers: the worst is
+``bin_y[215]`` into ``u_input.word_y[215]`` at -7.5 ps at FF (-192.8 ps in
+all), and ``bin_valid`` into ``u_input.word_write`` at -7.2 ps at SS.
+
+::
+
+    FLAT STA FAIL (func SS: setup WNS 21.3 ps TNS 0.0 ps, hold WNS -7.2 ps TNS -7.3 ps, ...)
+    FLAT STA FAIL (func FF: setup WNS 293.8 ps TNS 0.0 ps, hold WNS -7.5 ps TNS -192.8 ps, ...)
+
+The top's sign-off times the same inputs at +7.3 ps. The two differ in
+the clock edge that the ports count from. The SDC places it at the mean
+clock arrival of the block's registers. With the partitions as timing
+views, that mean covers only the top's own registers (475.3 ps at SS,
+285.3 ps at FF). Flat, it covers all 24,404 registers, most of them in the
+partitions, and falls at 398.1 ps and 251.9 ps. The inputs are therefore
+launched 77 ps (SS) and 33 ps (FF) earlier against the top's registers
+than in the sign-off.
+
+The top's tree places its registers TOP_CLOCK_LEAD (50 ps) ahead of the
+partitions' registers, taking the partitions' latency as the views'
+max_clock_tree_path, which is that of the latest register (314.6 ps at
+SS; min_clock_tree_path is 210.5 ps). Two things moved the partitions'
+registers early:
+
+- the balance counts from the latest register, and the mean register of
+  a partition is about 80 ps earlier;
+- the partition branch of the tree (clk pin to four partition clock pins,
+  long wires in the channels on M2 to M5) was 43 to 52 ps faster after
+  routing than the tree stage's estimate (clock pins at 208 ps against
+  157 to 165 ps extracted). In T12 the same branch came out 4 to 26 ps
+  faster.
+
+The partitions' flat registers then sit 77 ps before the top's at SS,
+where T12's sat about 35 ps before (flat hold +27.4 ps at SS, +4.8 ps at
+FF). The same shift shows in the top's budget report: at the final stage
+three port classes are over their partition budgets (cfg into
+``u_band1`` 395.3 of 360 ps, feed into ``u_band3`` 368.3 of 350 ps, reply
+into ``u_band0`` 205.0 of 200 ps), all inside them at global route. The
+partition's own slack at those inputs (62.7, 140.8 and 270.9 ps at SS)
+covers the excess, and flat setup passes.
+
+The fix is the top's tree balance: count from the partitions' mean
+register latency, which the partition's views have to carry, and keep
+the partition branch's long wires short enough that their estimate holds.
+It was not made in this pass, so no release was made from this run.

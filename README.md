@@ -11,72 +11,56 @@ and four instances of the hardened band partition `tsa_band`. It is built in
 ASAP7 for a 1.1 GHz core clock on the SRAM release that withdraws the 64x256
 shape.
 
-**Not signed off.** The top `tsa_top` passes every check of `signoff
-run` but levels, which fails only because the partition `tsa_band` does
-not sign off: its clock slew at TT misses at a few registers (79.4 ps
-against 60 ps). Every own check passes. Open items are listed below.
+**Both levels sign off; no release yet.** In the run of record (B23 and
+T13, one `make signoff` from a clean clone of commit 441c6e8 and an empty
+build folder, 3 hours 13 minutes) `signoff run` gives SIGNOFF PASS at
+`tsa_band` and at `tsa_top`. One of the project's own checks fails: flat
+timing misses hold by 7.5 ps at the top's bin inputs, because the top's
+clock tree was balanced against the partitions' latest register rather than
+their mean. The fix (commit 4450157) is not yet through a run of record,
+so release 1.0 is not made. Open items are listed below.
 
 ![tsa_top routed](doc/images/tsa_top_final.png)
 
-The routed top of run T12, drawn by the flow from its final layout: the
+The routed top of run T13, drawn by the flow from its final layout: the
 splitter column with its 16 SRAMs on the west edge and the four partitions
-(run B19) as blocks, under the M6 and M7 straps of the grid.
+(run B23) as blocks, under the M6 and M7 straps of the grid.
 
 ## Status
 
-Figures come from three runs, each named with its commit
-(`runs/runs.csv`; log excerpts in `runs/signoff_B19_T12_B20.txt`):
+Figures come from the run of record (`runs/release.rst`, `runs/runs.csv`
+rows B23 and T13, `runs/signoff.csv` recorded by it), unless a row names
+another run.
 
-- B19 and T12: `make signoff SIGNOFF_FLAGS=--record` from a clean clone of
-  commit 33dda23 with an empty build folder. It built the partition and
-  the top to GDS and signed off the partition; it then stopped before the
-  top's hand-off (a make ordering fault, fixed in e388ada), and the
-  hand-off, the top's sign-off and the own checks were run on the same
-  build at commit e388ada. A stray make of a stopped run shared that build
-  folder until the partition's detailed routing (runs/band_backend.rst),
-  so this does not count as one run from an empty build.
-- B20: the partition with the table write registered (the RTL now on
-  main), built from an empty build folder on its branch and signed off at
-  branch commit 37a48a7.
-
-| Level | Run | Verdict | Failed checks |
-|---|---|---|---|
-| tsa_band | B19 (33dda23) | SIGNOFF FAIL, 24 checks pass | clocks (TT clock slew 67.7 ps at ten table registers), electrical (four pins at 320.7 ps of 320), structure (a stale allowance, removed) |
-| tsa_band | B20 (37a48a7) | SIGNOFF FAIL, 26 checks pass | clocks (TT clock slew 79.4 ps at four table write registers); record (not recorded on the branch) |
-| tsa_top | T12 on B19 (e388ada) | SIGNOFF FAIL, 27 checks pass | levels (the partition's verdict) |
+| Level | Run | Verdict |
+|---|---|---|
+| tsa_band | B23 (441c6e8) | SIGNOFF PASS, 28 checks pass; `signoff run --release` PASS, 29 checks |
+| tsa_top | T13 on B23 (441c6e8) | SIGNOFF PASS, 29 checks pass; `signoff run --release` not valid (see Open items) |
+| hand-off | T13 and B23 | HANDOFF PASS, 24 files with a manifest |
+| own checks | T13 and B23 | 8 of 9 pass; flat timing FAIL (hold -7.2 ps at SS, -7.5 ps at FF) |
 
 What closed in this pass:
 
-- The partition's rst_n now reaches one register in the partition, which
-  feeds the output register's reset and, one register later, every other
-  reset (review P3); the read address is registered with the request
-  (P5); a table write is registered before the table queue (B20). The
-  behaviour at the ports is unchanged apart from the read value, which is
-  now that of the cycle after the request (Santolina-TSA interface,
-  Configuration).
-- Both levels route clean with positive slack before the ECO, so neither
-  ECO had anything to mend: B19 +2.7/+5.9 ps, B20 +5.6/+3.8 ps, T12
-  +33.9/+7.9 ps (setup at SS, hold at FF, flow extraction).
-- Every crossing is inside its partition budget on the routed top (T12:
-  far feeds 321 of 350 ps, configuration request 336.5 of 360 ps).
-- Flat timing passes in both modes at SS and FF; shift mode states the
-  synchronizer bypass (no removal check into its two asynchronous stages).
-- The top's DRC passes with no V7.M7.EN.1 marker (the deck ran on 190 of
-  the die's 946 windows, as sign-off draws them), and its IR (1.571%;
-  1.751% with the partition) and equivalence with the partition scan
-  inputs pass.
+- The partition's clock slew at TT is 32.4 ps at worst (at most 60; B20
+  had 79.4 ps). Clock pins more than 40 um from their tree buffer now get
+  a copy of that buffer, after the tree, after its repair and after the
+  repair at global route (commit f157ba2, `runs/band_backend.rst`).
+- One `make signoff` from an empty build gave SIGNOFF PASS at both levels
+  in 3 hours 13 minutes, with the partition routed in 65 minutes and the
+  top in 35.
+- The integration notes take their run figures from a generator
+  (`scripts/integration_figures.py`, with a self-test), now from T13.
 
 | Item | State |
 |---|---|
 | specification, plan, review tables | `doc/interface.rst`, `doc/plan.rst`, `doc/design_review.rst` (R1 to R12, S1 to S5, P1 to P5) |
-| banking note, integration notes | `doc/banking.rst`, `doc/integration.rst` (figures of earlier runs, to be replaced at release) |
+| banking note, integration notes | `doc/banking.rst`, `doc/integration.rst` with `doc/integration_figures.rst` (T13 and B23) |
 | RTL of both levels, full size | COEF_WIDTH 10; changed after the freeze of 4140b70 for review items P3 and P5 and run B19 (commits 1a24012 and c882b03) |
-| reference model and testbench (12 runs, 19 tests) | all pass on the RTL (CI) and on the final netlists of B19 and T12 (gatesim) |
-| coverage, mutants | top: mutants pass; partition: 98.6% lines, 98.9% branches, mutants 96.7% and 90% (B19) |
-| tsa_band back end | B19 and B20 routed and finished; `signoff run` FAIL on clock slew (above) |
-| tsa_top back end | T12 routed and finished on B19's views; `signoff run` FAIL only on levels |
-| hand-off | `make handoff` of T12 and B19: HANDOFF PASS, 24 files with a manifest |
-| release 1.0 | not made: neither level signs off |
+| reference model and testbench (12 runs, 19 tests) | all pass on the RTL (CI) and on the synthesized and final netlists of B23 and T13 (gatesim) |
+| coverage, mutants | top 99.0% lines, 99.2% branches, mutants 93.3% and 95%; partition 98.7%, 98.9%, mutants 96.7% and 90% |
+| tsa_band back end | B23: SIGNOFF PASS |
+| tsa_top back end | T13: SIGNOFF PASS; flat hold miss at the bin inputs |
+| release 1.0 | not made: flat timing fails, and the fix has not been through a run of record |
 
 ### RTL changes after the freeze
 
@@ -87,27 +71,27 @@ registered, run B19's table queue path).
 
 ## Targets and measured results
 
-Bench figures come from every CI run. Layout figures come from the runs
-named in the last column.
+Bench figures come from every CI run and from the gatesim runs of B23 and
+T13. Layout figures come from the runs named in the last column.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core clock | 1.1 GHz at SS, 0.63 V, 100 C | 909 ps in every SDC | |
-| throughput | one block per polarization every 68 cycles | 68 cycles (bench_block_cycles) | bench on the RTL; the same bench passes on the final netlists of B19 and T12 (gatesim) |
-| latency at zero delay | at most 88 cycles | 76 cycles (bench_latency_cycles) | bench on the RTL; gatesim passes on B19 and T12 |
-| loop delay | error of block n used by block n+2 at the latest | 2 blocks (bench_loop_blocks) | bench on the RTL; gatesim passes on B19 and T12 |
+| throughput | one block per polarization every 68 cycles | 68 cycles (bench_block_cycles) | bench on the RTL; gatesim on the final netlists of B23 and T13 |
+| latency at zero delay | at most 88 cycles | 76 cycles (bench_latency_cycles) | bench on the RTL; gatesim on the final netlists of B23 and T13 |
+| loop delay | error of block n used by block n+2 at the latest | 2 blocks (bench_loop_blocks) | bench on the RTL; gatesim on B23 and T13 |
 | loop after a delay wrap | one skip or stuff per sample of drift | 1, 1, 2 and 2 flags for drifts of +1, -1, +2 and -2 samples (wrap_track) | bench |
-| no 64x256 instance | none in any netlist | none in the synthesized, final and hand-off netlists of both levels | CI, B19, T12 |
-| partition setup and hold slack | 0 at SS and FF after routing | setup +14.6 ps at SS, hold +5.9 ps at FF (B20: +26.6 and +3.8 ps) | B19 sign-off |
-| top setup and hold slack | 0 after routing | setup +111.7 ps at SS, hold +7.0 ps at FF, shift met | T12 sign-off |
-| flat setup and hold slack | 0 after routing | func SS setup +21.1 ps, hold +27.4 ps; func FF hold +4.8 ps; shift met | T12 and B19, make check-flat-sta |
-| clock slew | at most 60 ps at TT (sign-off) | partition 67.7 ps (B19) and 79.4 ps (B20) at a few registers; top passes | B19, B20, T12 sign-off |
-| partition cells | about 27,000 (estimate) | 38,691 synthesized, 44,552 placed with taps and repair | B19 |
-| SLVT share | at most 25% of cells | 5.3% of the partition's cells, 2.8% of the top's | B19, T12, make check-physical |
-| partition utilization | 54% on the final layout (53% to 55%) | 53.2%, core 173.124 x 102.060 um, die 18,268 um² (at most 18,300) | B19 |
-| outline | about twice as wide as tall, die at most 93,000 um² | die 428.598 x 216.810 um (1.98, 92,924 um²), channels 6.0 um | T12 |
-| IR drop | 3% per rail (2.5% top, 0.5% partition) | top 1.571%, partition 0.181%, sum 1.751% | T12 and B19 sign-off, make check-ir-sum |
-| power | | 138.6 mW for the block, 25.5 mW per partition | T12, B19 |
+| no 64x256 instance | none in any netlist | none in the synthesized, final and hand-off netlists of both levels | CI, B23, T13 |
+| partition setup and hold slack | 0 at SS and FF after routing | setup +20.7 ps at SS, hold +1.2 ps at FF | B23 sign-off |
+| top setup and hold slack | 0 after routing | setup +87.8 ps at SS, hold +7.3 ps at FF, shift met | T13 sign-off |
+| flat setup and hold slack | 0 after routing | setup +21.3 ps at SS; hold -7.2 ps at SS and -7.5 ps at FF at the bin inputs (FAIL) | T13 and B23, make check-flat-sta |
+| clock slew | at most 60 ps at TT (sign-off) | partition 32.4 ps, top 48.2 ps | B23, T13 sign-off |
+| partition cells | about 27,000 (estimate) | 38,728 synthesized, 45,044 placed with taps and repair | B23 |
+| SLVT share | at most 25% of cells | 5.5% of the partition's cells, 3.1% of the top's | B23, T13, make check-physical |
+| partition utilization | 54% on the final layout (53% to 55%) | 53.5%, core 173.124 x 102.060 um, die 18,268 um² (at most 18,300) | B23 |
+| outline | about twice as wide as tall, die at most 93,000 um² | die 428.598 x 216.810 um (1.98, 92,924 um²), channels 6.0 um | T13 |
+| IR drop | 3% per rail (2.5% top, 0.5% partition) | top 1.571%, partition 0.181%, sum 1.752% | T13 and B23 sign-off, make check-ir-sum |
+| power | | 138.6 mW for the block, 25.5 mW per partition | T13, B23 |
 | SRAM macros | 24 in the 64x256 plan | 48 (16 at the top, 8 per partition) | |
 
 The partition is larger than the plan's estimate of 27,000 cells, so its
@@ -117,7 +101,7 @@ one routed (runs B12 to B17 in `runs/band_backend.rst`).
 
 ![tsa_band routed](doc/images/tsa_band_final.png)
 
-The routed partition of run B19: band buffer SRAM pairs in the west
+The routed partition of run B23: band buffer SRAM pairs in the west
 corners and table pairs in the east corners, each pair facing a logic
 channel.
 
@@ -184,20 +168,19 @@ cannot run, and is seen to fail on its bad input in `tests/cases/` by
 | SLVT share, utilization (R11), outline, pin sides, channels and M7 reservation (R12) | `scripts/check_physical.tcl` | `physical_bad.tcl` |
 | top IR drop from the bumps plus the partition's drop (R10) | `scripts/check_ir_sum.py` | `ir_*_report.json` |
 
-On the layouts of B19 and T12 (`make signoff-checks` and `make
-check-ir-sum` at commit e388ada, on the build of the run above), all
-pass:
+On the layouts of B23 and T13 (`make signoff-checks` and `make
+check-ir-sum` in the run of record, commit 441c6e8):
 
 | Check | Result |
 |---|---|
-| scan shift, partition | PASS, 4 chains, 5,511 flops, each with its length and polarity |
-| scan shift, top | PASS, 8 chains, 24,188 flops through all four partitions |
+| scan shift, partition | PASS, 4 chains, 5,552 flops, each with its length and polarity |
+| scan shift, top | PASS, 8 chains, 24,352 flops through all four partitions |
 | four-state reset, RTL and both synthesized netlists | PASS, 3,774 cycles, no control output unknown after reset |
 | 64x256 | PASS, none in 6 netlists (synthesized, final and hand-off of both levels) |
-| physical | PASS: partition 53.2% (53% to 55%), SLVT 5.3% of cells; top SLVT 2.8%, outline, pin sides, channels 6.0 um, M7 one track in three free |
+| physical | PASS: partition 53.5% (53% to 55%), SLVT 5.5% of cells; top SLVT 3.1%, outline, pin sides, channels 6.0 um, M7 one track in three free |
 | mutant proofs | PROVED for partition mutant 106 and top mutant 11 (`scripts/mutant_equiv.py`, on the RTL) |
-| flat timing | PASS in all four runs: func SS setup +21.1 ps, hold +27.4 ps; func FF hold +4.8 ps; shift SS and FF met |
-| IR sum | PASS, 1.751% (top 1.571%, partition 0.181%, at most 3%) |
+| flat timing | FAIL in all four runs: setup met (func SS +21.3 ps); hold -7.2 ps at SS and -7.5 ps at FF (-192.8 ps in all), bin inputs into `u_input` |
+| IR sum | PASS, 1.752% (top 1.571%, partition 0.181%, at most 3%) |
 
 Flat timing reads each mode's SDC unchanged. OpenSTA drops the rising
 edge of an ICG whose SE pin is held at 1 (the kit's Liberty gives the
@@ -208,28 +191,41 @@ reaches (none in all four runs).
 
 ## Open items and known weaknesses
 
-- The partition does not sign off: clock slew at TT exceeds 60 ps at a few
-  registers, in leaf nets whose registers lie far apart (B19: ten table
-  registers moved beyond a table SRAM after the tree was built, 67.7 ps;
-  B20: a small gated net cut by the tree builder into regions 53 um wide,
-  79.4 ps). A flow change that splits such leaves after the tree and
-  after repair (run B22, on a branch, not on main) brought the tree
-  stage's worst clock slew from 65.5 to 39.6 ps on placement estimates,
-  but its global-route estimate still gave 91.4 ps at one register, so
-  the cause is not yet fully found. The top therefore fails levels, and
-  no release is made.
-- The top of record (T12) is built on B19, whose RTL lacks the table
-  write register that main now has (B20); the top has not been built on
-  B20's views.
-- `make signoff` has not yet given one clean run from an empty build:
-  the B19/T12 run stopped before the top's hand-off (fixed) and shared its
-  build folder with a stray make for its first hour.
-- A clean clone outside the project's parent folder has no lock to
-  compare, so sign-off reported lock as not applicable there; the release
-  run must be made from a clone beside the lock.
+- Flat timing misses hold at the top's bin inputs (-7.5 ps at FF in
+  T13). Flat timing counts the ports from the mean clock arrival of all
+  the block's registers, most of them in the partitions, and the top's
+  sign-off on the partition views counts from the top's registers alone.
+  T13's tree placed the top's registers 50 ps ahead of the partitions'
+  latest register (the views' max_clock_tree_path) where their mean
+  register is 63 ps earlier, and the routed branch to the partition clock
+  pins came out 43 to 52 ps faster than its estimate. The partitions'
+  registers were therefore about 50 ps early against the top's, and the
+  flat reference fell 77 ps (SS) and 33 ps (FF) before the top's. Commit
+  4450157 balances against the partitions' mean register latency, which
+  the partition's views now write. It has not been through a run of
+  record.
+- The top's final budget report put three port classes over their
+  partition budgets (cfg into `u_band1` 395.3 of 360 ps, feed into
+  `u_band3` 368.3 of 350 ps, reply into `u_band0` 205.0 of 200 ps) on the
+  same reference; flat setup holds them with margin (cfg +202.5 ps).
+- `signoff run --release` of the top in the run of record failed its
+  record check only: the clone's runs/signoff.csv was reset to the
+  committed copy while that run was going, so it compared T13 with T12's
+  figures. It was not run again on T13.
+- The partition's hold slack is thin (+1.2 ps at FF, at a table SRAM
+  address pin). The ECO repairs only negative slack, so the 10 ps margin
+  that repair keeps before routing is not restored after it.
+- The top's hand-off Liberty has min_clock_tree_path above
+  max_clock_tree_path at every corner (the partition's views have them the
+  right way round); the cause was not traced.
+- The top's VSS M9 straps leave a 16.2 um gap (x 61.28 to 77.48 um) where
+  the dense straps over the splitter meet the sparse ones; IR passes.
+- The hand-off manifest of the run of record names its run as unnamed
+  (`HANDOFF_RUN` was not set) and its commit as having local changes (the
+  runs/signoff.csv that `--record` wrote).
 - The ECO counts only slack misses and port buffers as work, so slews
-  over the cells' limits after routing (B19) are left to sign-off; its
-  route with the kept wires did not converge on T11 and B18.
+  over the cells' limits after routing are left to sign-off; its route
+  with the kept wires did not converge on T11 and B18.
 - In the partition's mutant draw survivor 106 and in the top's survivor
   11 are proved equivalent (11 under an invariant that is itself argued,
   not proved); the partition's 6 and 93 and the top's 23 and 106 remain
