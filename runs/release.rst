@@ -43,8 +43,11 @@ hand-off   HANDOFF PASS    24 files, the partition views the same as those
 
 ``signoff run --release`` was then run at each level on the same build,
 each with its own output folder. The partition gave SIGNOFF PASS with 29
-checks passed, record now compared and passing. The top's release run is
-entered below.
+checks passed, record now compared and passing. The top's gave SIGNOFF
+FAIL on record alone (29 checks passed): the clone's runs/signoff.csv had
+been reset to the committed copy while it ran, so it compared T13's
+setup slack (87.8 ps) with T12's recorded 111.7 ps. It was not run again
+on T13.
 
 Figures of the two sign-off runs:
 
