@@ -1,9 +1,10 @@
-# Scripted ECO on the routed database, ahead of fill: repair of the last setup and hold misses against the
-# extracted wires, and a buffer at each output port that leaves from logic. The parasitics come from
-# extract.tcl, run on route.odb in a session of its own. A database with nothing to mend passes
-# unchanged. Otherwise only the nets of new, resized or moved cells lose their wires, and the detailed
-# router, which keeps the wires of every other net in its first passes, routes those, falling back to
-# a route of every net. Its output, eco.odb, is what the finishing stage fills and streams.
+# Scripted ECO on the routed database, ahead of fill: repair of setup and hold under their margins and of
+# slews over the cells' limit against the extracted wires, and a buffer at each output port that leaves
+# from logic. The parasitics come from extract.tcl, run on route.odb in a session of its own. A database
+# with nothing to mend passes unchanged. Otherwise only the nets of new, resized or moved cells lose
+# their wires, and the detailed router, which keeps the wires of every other net in its first passes,
+# routes those, falling back to a route of every net. Its output, eco.odb, is what the finishing stage
+# fills and streams.
 source $::env(FLOW_DIR)/common/session.tcl
 source $::env(FLOW_DIR)/common/floorplan.tcl
 source $::env(FLOW_DIR)/common/report.tcl
@@ -32,19 +33,30 @@ proc unbuffered_outputs {block} {
     return $found
 }
 
+# The top holds its own wires to a 150 ps slew in the flow. Here only the cell limits count, since sign-off
+# judges those: at 150 ps the ECO of run T6 put 138 buffers into the splitter's channel, and their routes
+# left 110 spacing misses that 60 iterations did not clear.
+if {$::env(ECO_MAX_TRANSITION) ne ""} {
+    set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
+}
+
+# Slack under the repair margins counts as a miss. Flat timing read a partition's hold 1.2 to 1.6 ps worse
+# than the partition alone (run T14), and B24 left the router with +1.2 ps, which the flat run missed.
 set misses {}
 foreach scene [sta::scenes] {
     set handle [sta::find_scene $scene]
-    foreach side {max min} {
+    foreach side {max min} margin [list $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)] {
         set slack [sta::time_sta_ui [sta::worst_slack_scene $handle $side]]
-        if {$slack < 0} {
+        if {$slack < $margin} {
             lappend misses [format "%s %s %.1f ps" $scene [expr {$side eq "max" ? "setup" : "hold"}] $slack]
         }
     }
 }
+set slews [sta::max_slew_violation_count]
 set ports [unbuffered_outputs $block]
-puts "eco: [llength $misses] slack misses ([join $misses {, }]), [llength $ports] output ports without a buffer"
-if {[llength $misses] == 0 && [llength $ports] == 0} {
+puts "eco: [llength $misses] slacks under margin ([join $misses {, }]), $slews slews over the limit,\
+    [llength $ports] output ports without a buffer"
+if {[llength $misses] == 0 && $slews == 0 && [llength $ports] == 0} {
     puts "eco: nothing to mend, the routed database passes unchanged"
     save_stage eco
     exit
@@ -61,12 +73,6 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# The top holds its own wires to a 150 ps slew in the flow. Here only the cell limits count, since sign-off
-# judges those: at 150 ps the ECO of run T6 put 138 buffers into the splitter's channel, and their routes
-# left 110 spacing misses that 60 iterations did not clear.
-if {$::env(ECO_MAX_TRANSITION) ne ""} {
-    set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
-}
 global_route -start_incremental
 # no margin here: each new cell costs a detailed route, and a slew under its limit needs none
 repair_design
