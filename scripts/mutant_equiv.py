@@ -270,6 +270,7 @@ def main():
     for fact in loaded["facts"]:
         proved[fact["name"]] = prove_fact(fact, facts, proved, out)
     results = list(proved.values()) + [prove(case, facts, proved, out) for case in loaded["cases"]]
+    print("mutant_equiv: %d of %d facts and cases not proved" % (results.count(False), len(results)))
     sys.exit(0 if results and all(results) else 1)
 
 
