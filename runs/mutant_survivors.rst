@@ -2,9 +2,9 @@ Mutant survivors of the function runs
 =====================================
 
 The mutant draws of ``signoff run --only mutants`` at commit ea137e5 leave
-four survivors that ``scripts/mutant_equiv.py`` does not prove. The
-partition's draw reaches 96.7% of all modules (93.3% by its own bench
-alone) and 90% of the control draw, and the top's reaches 93.3% and 95%.
+four survivors that sign-off's own proof does not replace. The partition's
+draw reaches 96.7% of all modules (93.3% by its own bench alone) and 90% of
+the control draw, and the top's reaches 93.3% and 95%.
 
 ::
 
@@ -18,7 +18,22 @@ alone) and 90% of the control draw, and the top's reaches 93.3% and 95%.
 
 The first two come from the partition's draw and the last two from the
 top's. None of them changes an output for any input sequence from reset,
-so no test was added for them. The reasons are given below.
+so no test was added for them. Partition 93 is proved by
+``scripts/mutant_equiv.py`` for every input sequence in which reset is
+asserted only at the start. The other three are equivalent by reasoning,
+given below. Sign-off does not read the project's proofs, so it still
+counts all four as survivors, and both draws pass their bars with them.
+
+=========  =====================================  =============================================
+Survivor   Result                                 Basis
+=========  =====================================  =============================================
+6          reasoning only                         the tables' part is proved under a fact of
+                                                  the phase generator that did not finish
+93         PROVED, reset only at the start        the tables in a harness, with one fact of
+                                                  the band buffer
+23         reasoning only                         not attempted as a proof
+106        reasoning only                         not attempted as a proof
+=========  =====================================  =============================================
 
 Partition 6
 -----------
@@ -69,6 +84,89 @@ word of the same slot, because ``U = L + s`` with s not negative and U at
 most 127. A lower entry that is taken has therefore always been written
 since reset.
 
+One more path exists, which a proof would have to cover. The operand
+registers also load in the first cycle of a reset, from the pair that the
+sequencer points at. After a detector count of 8 it points at pair 8,
+whose entry may not have been written since the reset before, so the two
+copies' error sums can differ after a second reset. The sums are cleared
+at slot age 12 of the next slot, before its sum_done, and the loop's own
+registers that take them in reset are loaded again at the next sum_done,
+so no output changes.
+
+Proofs
+------
+
+``scripts/mutant_equiv.py`` matches the original and the mutant of one
+module, either alone or in a harness among its neighbours (a file in
+tests/cases whose copy instantiates the mutant). A case holds only when
+the first N cycles from zeros and the induction step over N cycles both
+pass, together with any invariants of the original. Its facts are proved
+first:
+
+- A fact is a property of another module's ports, with registers of its
+  own where it needs history, proved on that module from zeros, by
+  induction or by abc pdr (through sby).
+- A case that names a fact assumes it on the harness's signals of the same
+  names. It must also make every assumption under which the fact was
+  proved, or the script prints NOT PROVED.
+- An SRAM wrapper is cut from the proof. Its pins become ports of both
+  copies, so the copies share its read data, and its address, data and
+  enables are matched like any other signal. Read data is therefore shared
+  only while both copies drive the same pins.
+
+A time-out, a failed induction or a tool error prints NOT PROVED. The
+whole check (``make check-mutant-equiv``) takes about 70 s.
+
+===========================  ================  ==========  ===============================================
+Fact                         Module            Method      Statement
+===========================  ================  ==========  ===============================================
+buffer:gain_after_read       tsa_band_buffer   induction   gain_valid is high only three edges after
+                                                           read_valid, with no reset between
+buffer:reads_after_load      tsa_band_buffer   abc pdr     with reset only at the start, no slot starts
+                                                           in reset, and each read_valid follows a load
+                                                           of the phase accumulators by at most 63
+                                                           advances
+===========================  ================  ==========  ===============================================
+
+Mutant 93 is proved with the tables in a harness that shows the
+coefficients as the rotator reads them. The rotator's product registers
+are the only readers of coef_cos, coef_plus and coef_minus, and they load
+only while gain_valid is high or reset is asserted, so the harness
+compares the coefficients in those cycles and 0 in the others. It assumes
+buffer:gain_after_read, scan_en low and a reset asserted only at the
+start, and proves in 5 cycles. A harness that held the whole rotator did
+not finish the first cycles from zeros in 1,800 s, because the two copies'
+multipliers see different coefficients in idle cycles.
+
+The proof does not cover a second reset. With one allowed, the first
+cycles from zeros fail (a bad case of the check): a reset asserted again
+before the first read after the previous one loads the rotator's product
+registers from coefficients that still differ, and while reset lasts the
+values move on through the rotator into the detector, which loads in every
+reset cycle. Every register on that path loads again at its own valid bit
+before any output or loop update uses it, but a proof of that needs the
+detector and the loop in the harness.
+
+For mutant 6 the same harness proves the tables equivalent in 10 s when
+it also assumes that lane 3 is in quadrant 0 or 3 at every read_valid and
+in reset. That assumption is a fact of the phase generator, which
+buffer:reads_after_load was proved for. Its induction needs the
+accumulators as multiples of the step (``acc_even = step (n - 32)`` after
+n advances, ``acc_odd = acc_even + step / 2``) and the range of tau. Written
+with a product, with one shift-and-add term per advance count, or given to
+yices and z3 through sby, the induction step did not finish in 20 minutes,
+so the fact is not in the case file and mutant 6 stays equivalent by
+reasoning.
+
+The top's two were not attempted as proofs. Mutant 23 needs the top's
+whole blocks as a fact, carried through the band buffer, rotator and
+detector to the loop's inputs, where the halves alternate at the state
+writes and each read at power_done follows one write of the other half.
+Mutant 106 needs the detector and the loop together, with an induction
+that lets the two copies' error pipelines differ only while no sum_done
+can take them. The matched-signal induction of the script cannot state
+that.
+
 Checks
 ------
 
@@ -78,31 +176,3 @@ bands they found no coefficient load of quadrant 1 or 2, no edge with
 gain_valid high that did not follow a coefficient load, no pair taken
 whose lower entry was not written since reset, and no read of half 1's
 wrap count that did not follow a write of half 0.
-
-``scripts/mutant_equiv.py`` matches the original and the mutant of one
-module, with assumptions and invariants of the original alone. Each of
-these mutants needs a fact of another module (the phase range, the
-rotator's use of coefficients or the buffer's alternation of halves), or a
-relation between the states of the two copies, which the script cannot
-state. Cases for them were run from a scratch file and are not in the
-case file:
-
-===========  ==================  ====================================================
-Survivor     Module of the case  Result
-===========  ==================  ====================================================
-6            tsa_band_tables     The script does not read the SRAM model (memories).
-                                 With memory and flatten added by hand, the check of
-                                 the first cycles from zeros did not end in 300 s.
-93           tsa_band_tables     Not read, as for 6. With the same passes, the check
-                                 from zeros fails, as expected, since the tables'
-                                 coefficient outputs differ after reset.
-23           tsa_band_loop       The check from zeros fails, as expected, since the
-                                 module's slot_half input may repeat a half.
-106          tsa_band_detector   Not read, because chformal -lower rejects the
-                                 detector's clocked assertions. With them removed by
-                                 hand, the check from zeros and the induction both
-                                 fail on unconstrained inputs.
-===========  ==================  ====================================================
-
-All four stay equivalent by reasoning only. Sign-off counts them as
-survivors, and both draws pass their bars with them.
