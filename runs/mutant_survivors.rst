@@ -28,7 +28,7 @@ counts all four as survivors, and both draws pass their bars with them.
 Survivor   Result                                 Basis
 =========  =====================================  =============================================
 6          reasoning only                         the tables' part is proved under a fact of
-                                                  the phase generator that did not finish
+                                                  the phase generator that was not proved
 93         PROVED, reset only at the start        the tables in a harness, with one fact of
                                                   the band buffer
 23         reasoning only                         not attempted as a proof
@@ -115,7 +115,7 @@ first:
   only while both copies drive the same pins.
 
 A time-out, a failed induction or a tool error prints NOT PROVED. The
-whole check (``make check-mutant-equiv``) takes about 70 s.
+whole check (``make check-mutant-equiv``) takes about 80 s.
 
 ===========================  ================  ==========  ===============================================
 Fact                         Module            Method      Statement
@@ -136,7 +136,11 @@ compares the coefficients in those cycles and 0 in the others. It assumes
 buffer:gain_after_read, scan_en low and a reset asserted only at the
 start, and proves in 5 cycles. A harness that held the whole rotator did
 not finish the first cycles from zeros in 1,800 s, because the two copies'
-multipliers see different coefficients in idle cycles.
+multipliers see different coefficients in idle cycles. A match of the
+rotator against a copy that reads its coefficients only in those cycles
+was stopped after 10 minutes in its induction step, so that the rotator
+reads them only then rests on its RTL, where coef_cos, coef_plus and
+coef_minus feed only the registers behind u_product_gate.
 
 The proof does not cover a second reset. With one allowed, the first
 cycles from zeros fail (a bad case of the check): a reset asserted again
@@ -149,13 +153,23 @@ detector and the loop in the harness.
 
 For mutant 6 the same harness proves the tables equivalent in 10 s when
 it also assumes that lane 3 is in quadrant 0 or 3 at every read_valid and
-in reset. That assumption is a fact of the phase generator, which
-buffer:reads_after_load was proved for. Its induction needs the
-accumulators as multiples of the step (``acc_even = step (n - 32)`` after
-n advances, ``acc_odd = acc_even + step / 2``) and the range of tau. Written
-with a product, with one shift-and-add term per advance count, or given to
-yices and z3 through sby, the induction step did not finish in 20 minutes,
-so the fact is not in the case file and mutant 6 stays equivalent by
+in reset. That assumption is a fact of the phase generator, for which
+buffer:reads_after_load was proved. Its induction needs the accumulators
+as multiples of the step (``acc_even = step (n - 32)`` after n advances,
+``acc_odd = acc_even + step / 2``) and the range of tau. The bound alone,
+that these values give quadrant 0 or 3 for every step in range and every
+count below 64, proves in 14 s. The induction step did not finish in the
+7 to 15 minutes that each form was given:
+
+- with the product written out, in ``sat`` and in yosys-smtbmc with yices
+  and z3
+- with one shift-and-add term for each advance count, in ``sat`` and yices
+- as a chain of 64 additions selected by the count, for both polarizations
+  or for polarization 1 alone, and without the range of tau
+- with the chain held in registers that load with the accumulators
+
+abc's dprove on the same invariants stopped undecided after 74 s. The fact
+is therefore not in the case file, and mutant 6 stays equivalent by
 reasoning.
 
 The top's two were not attempted as proofs. Mutant 23 needs the top's
