@@ -9,6 +9,7 @@ name it. An undecided, failed or timed-out part is NOT PROVED.
 import json
 import os
 import re
+import signal
 import subprocess
 import sys
 
@@ -63,16 +64,22 @@ def run(log, script, folder):
 
 
 def run_pdr(log, script, top, folder):
+    sources = sorted(name for name in os.listdir(folder) if name.endswith(".sv"))
     with open(os.path.join(folder, log + ".sby"), "w") as handle:
         handle.write("[options]\nmode prove\n\n[engines]\nabc pdr\n\n[script]\n%s\nhierarchy -top %s\n\n"
-                     "[files]\n%s\n" % (script, top, "\n".join(sorted(os.listdir(folder)))))
-    try:
-        with open(os.path.join(folder, log + ".log"), "w") as handle:
-            subprocess.run(["sby", "-f", log + ".sby"], cwd=folder, stdout=handle, stderr=subprocess.STDOUT,
-                           timeout=TIMEOUT)
-    except subprocess.TimeoutExpired:
-        print("  %s: time-out after %d s" % (log, TIMEOUT))
-        return False
+                     "[files]\n%s\n" % (script, top, "\n".join(sources)))
+
+    # sby starts abc as a child of its own, so a time-out stops the whole group
+    with open(os.path.join(folder, log + ".log"), "w") as handle:
+        process = subprocess.Popen(["sby", "-f", log + ".sby"], cwd=folder, stdout=handle,
+                                   stderr=subprocess.STDOUT, start_new_session=True)
+        try:
+            process.wait(timeout=TIMEOUT)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            print("  %s: time-out after %d s" % (log, TIMEOUT))
+            return False
     status = os.path.join(folder, log, "status")
     return os.path.exists(status) and open(status).read().split()[:1] == ["PASS"]
 
