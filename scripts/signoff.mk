@@ -107,8 +107,8 @@ check-64x256-all: $(STAGE_NETLISTS)
 	    exit $$status; \
 	fi
 
-# own tests: each check must fail on its bad input. The mutant proofs' bad file holds one fact that holds,
-# which a bad case needs, and every other entry must fail
+# own tests: each check must fail on its bad input. The mutant proofs' bad file holds three facts that hold,
+# which bad entries need, and every other entry must fail
 signoff-selftest: platform
 	@mkdir -p $(CHECKS_DIR)
 	@expect() { \
@@ -131,7 +131,7 @@ signoff-selftest: platform
 	expect 64x256-missing 2 "is missing or empty" \
 	    scripts/check_no_64x256.sh tests/cases/scan_shift_bad.v $(CHECKS_DIR)/no_such_netlist.v || failed=1; \
 	expect handoff 0 "rejected as expected" $(MAKE) --no-print-directory handoff-selftest || failed=1; \
-	expect mutant-equiv 1 "mutant_equiv: 6 of 7 facts and cases not proved" \
+	expect mutant-equiv 1 "mutant_equiv: 8 of 11 facts and cases not proved" \
 	    python3 scripts/mutant_equiv.py --out $(CHECKS_DIR)/mutant_equiv_selftest \
 	    tests/cases/mutant_equiv_bad.json || failed=1; \
 	if $(MAKE) --no-print-directory physical-selftest > $(CHECKS_DIR)/selftest_physical.log 2>&1; then \
