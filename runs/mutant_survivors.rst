@@ -18,19 +18,19 @@ the control draw, and the top's reaches 93.3% and 95%.
 
 The first two come from the partition's draw and the last two from the
 top's. None of them changes an output for any input sequence from reset,
-so no test was added for them. Partition 93 is proved by
+so no test was added for them. The partition's two are proved by
 ``scripts/mutant_equiv.py`` for every input sequence in which reset is
-asserted only at the start. The other three are equivalent by reasoning,
-given below. Sign-off does not read the project's proofs, so it still
+asserted only at the start. The top's two are equivalent by reasoning,
+given below with the others. Sign-off does not read the project's proofs, so it still
 counts all four as survivors, and both draws pass their bars with them.
 
 =========  =====================================  =============================================
 Survivor   Result                                 Basis
 =========  =====================================  =============================================
-6          reasoning only                         the tables' part is proved under a fact of
-                                                  the phase generator that was not proved
-93         PROVED, reset only at the start        the tables in a harness, with one fact of
-                                                  the band buffer
+6          PROVED, reset only at the start        the tables in a harness, with a fact of the
+                                                  band buffer and one of the phase generator
+93         PROVED, reset only at the start        the tables in a harness, with a fact of the
+                                                  band buffer
 23         reasoning only                         not attempted as a proof
 106        reasoning only                         not attempted as a proof
 =========  =====================================  =============================================
@@ -115,7 +115,7 @@ first:
   only while both copies drive the same pins.
 
 A time-out, a failed induction or a tool error prints NOT PROVED. The
-whole check (``make check-mutant-equiv``) takes about 80 s.
+whole check (``make check-mutant-equiv``) takes about 2 minutes.
 
 ===========================  ================  ==========  ===============================================
 Fact                         Module            Method      Statement
@@ -126,6 +126,14 @@ buffer:reads_after_load      tsa_band_buffer   abc pdr     with reset only at th
                                                            in reset, and each read_valid follows a load
                                                            of the phase accumulators by at most 63
                                                            advances
+phase:range                  tsa_band_phase    induction   before the first load the accumulators and
+                                                           step are 0, the step is twice a tau between
+                                                           -98,304 and 98,304, and acc_odd is acc_even
+                                                           plus half the step
+phase:advance_0 to 63        tsa_band_phase    induction   after n advances acc_even is step (n - 32),
+                                                           each fact assuming the one before
+phase:quarter_turn           tsa_band_phase    induction   lane 3 is in quadrant 0 or 3 at every
+                                                           read_valid and in reset
 ===========================  ================  ==========  ===============================================
 
 Mutant 93 is proved with the tables in a harness that shows the
@@ -142,8 +150,8 @@ was stopped after 10 minutes in its induction step, so that the rotator
 reads them only then rests on its RTL, where coef_cos, coef_plus and
 coef_minus feed only the registers behind u_product_gate.
 
-The proof does not cover a second reset. With one allowed, the first
-cycles from zeros fail (a bad case of the check): a reset asserted again
+The proofs do not cover a second reset. With one allowed, the first
+cycles from zeros of 93 fail (a bad case of the check): a reset asserted again
 before the first read after the previous one loads the rotator's product
 registers from coefficients that still differ, and while reset lasts the
 values move on through the rotator into the detector, which loads in every
@@ -151,26 +159,18 @@ reset cycle. Every register on that path loads again at its own valid bit
 before any output or loop update uses it, but a proof of that needs the
 detector and the loop in the harness.
 
-For mutant 6 the same harness proves the tables equivalent in 10 s when
-it also assumes that lane 3 is in quadrant 0 or 3 at every read_valid and
-in reset. That assumption is a fact of the phase generator, for which
-buffer:reads_after_load was proved. Its induction needs the accumulators
-as multiples of the step (``acc_even = step (n - 32)`` after n advances,
-``acc_odd = acc_even + step / 2``) and the range of tau. The bound alone,
-that these values give quadrant 0 or 3 for every step in range and every
-count below 64, proves in 14 s. The induction step did not finish in the
-7 to 15 minutes that each form was given:
-
-- with the product written out, in ``sat`` and in yosys-smtbmc with yices
-  and z3
-- with one shift-and-add term for each advance count, in ``sat`` and yices
-- as a chain of 64 additions selected by the count, for both polarizations
-  or for polarization 1 alone, and without the range of tau
-- with the chain held in registers that load with the accumulators
-
-abc's dprove on the same invariants stopped undecided after 74 s. The fact
-is therefore not in the case file, and mutant 6 stays equivalent by
-reasoning.
+Mutant 6 uses the same harness and assumptions, and also
+phase:quarter_turn, which the phase facts build up from
+buffer:reads_after_load. The count of advances since the last load is a
+register of that buffer fact, so the phase facts read it too. Each
+phase:advance fact states the accumulator for one count as a sum of at
+most three shifted steps, and assumes the fact for the count before, so
+that every induction is one step of one adder. Stated at once, for all
+counts, the same invariants did not finish their induction step in 7 to
+15 minutes, whether written as a product, as shift-and-add terms or as a
+chain of additions, in ``sat`` or in yices and z3 through sby. Without
+phase:quarter_turn the case fails (a bad case of the check), since
+quadrant 2 then reaches the changed fold.
 
 The top's two were not attempted as proofs. Mutant 23 needs the top's
 whole blocks as a fact, carried through the band buffer, rotator and

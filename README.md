@@ -178,7 +178,7 @@ check-ir-sum` in the run of record, commit 441c6e8):
 | four-state reset, RTL and both synthesized netlists | PASS, 3,774 cycles, no control output unknown after reset |
 | 64x256 | PASS, none in 6 netlists (synthesized, final and hand-off of both levels) |
 | physical | PASS: partition 53.5% (53% to 55%), SLVT 5.5% of cells; top SLVT 3.1%, outline, pin sides, channels 6.0 um, M7 one track in three free |
-| mutant proofs | PROVED for partition mutant 106 and top mutant 11 (`scripts/mutant_equiv.py`, on the RTL); partition survivor 93 proved later, with reset only at the start |
+| mutant proofs | PROVED for partition mutant 106 and top mutant 11 (`scripts/mutant_equiv.py`, on the RTL); partition survivors 6 and 93 proved later, with reset only at the start |
 | flat timing | FAIL in all four runs: setup met (func SS +21.3 ps); hold -7.2 ps at SS and -7.5 ps at FF (-192.8 ps in all), bin inputs into `u_input` |
 | IR sum | PASS, 1.752% (top 1.571%, partition 0.181%, at most 3%) |
 
@@ -228,9 +228,10 @@ reaches (none in all four runs).
   with the kept wires did not converge on T11 and B18.
 - In the partition's mutant draw survivor 106 and in the top's survivor
   11 are proved equivalent (11 under an invariant that is itself argued,
-  not proved). Survivor 93 is proved for sequences with one reset at the
-  start, with a fact of the band buffer; the partition's 6 and the top's
-  23 and 106 remain equivalent by reasoning only (runs/mutant_survivors.rst).
+  not proved). Survivors 6 and 93 are proved for sequences with one reset
+  at the start, with facts of the band buffer and the phase generator; the
+  top's 23 and 106 remain equivalent by reasoning only
+  (runs/mutant_survivors.rst).
   Sign-off does not read the proofs, so its figures are unchanged.
 - Copies of the synchronizer's third stage now stand in each partition
   (its registered reset), fed from the top's third stage across the
