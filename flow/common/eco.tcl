@@ -134,6 +134,13 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $touched instances new, resized or moved, [destroy_wires [dict values $dirty]] nets unrouted"
 
+# misses that repair cannot reach, such as slews on the top's held crossings, leave nothing to route
+if {$touched == 0} {
+    puts "eco: repair changed nothing, the routed database passes unchanged"
+    save_stage eco
+    exit
+}
+
 global_route -end_incremental
 
 # The router stopped on DRT-1231 (a pin without an access point) in four ECO routes, each time at the SE

@@ -81,6 +81,7 @@ proc insert_crossing_buffers {} {
     set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
     set ::crossings 0
     set ::port_buffers_removed 0
+    set ::landing_buffers 0
     foreach inst $partitions {
         set box [$inst getBBox]
         if {[$box xMin] == $far_x} {
@@ -101,7 +102,7 @@ proc insert_crossing_buffers {} {
                 } elseif {[$iterm isOutputSignal] && [edge_of $iterm] eq "west"} {
                     # far partition back to the splitter, driven across from the channel beside it
                     [crossing_buffer $net [list $iterm] $far_x [pin_y $iterm] driver] setDoNotTouch 1
-                    hold_crossing $net
+                    hold_crossing [landing_buffer $net $near_x [pin_y $iterm]]
                 }
             }
         } else {
@@ -122,8 +123,8 @@ proc insert_crossing_buffers {} {
             }
         }
     }
-    puts "crossings: $::crossings partition pins buffered at the driving end of their crossing,\
-        $::port_buffers_removed of them driving their output port"
+    puts "crossings: $::crossings buffers, $::port_buffers_removed of them driving their output port and\
+        $::landing_buffers at the splitter's end of a response crossing"
 }
 
 # The wire across a partition is held, so that repair puts no buffers on it: they could stand only in the
@@ -133,13 +134,33 @@ proc hold_crossing {net} {
     $net setDoNotTouch 1
 }
 
+# A response crossing ends in a buffer in the channel west of the near partition, so that the held wire
+# spans the partition alone. Run T14 carried it on to the configuration unit's gates in the splitter
+# column, 202 um from its driver, and one of their inputs saw 324 ps of slew (cell limit 320).
+proc landing_buffer {net near_x y} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[lindex [[$iterm getInst] getLocation] 0] >= $near_x} {
+            return $net
+        }
+        lappend loads $iterm
+    }
+    if {[llength $loads] == 0 || [llength [$net getBTerms]] != 0} {
+        return $net
+    }
+    crossing_buffer $net $loads $near_x $y loads BUFx4
+    incr ::landing_buffers
+    return $net
+}
+
 # The buffer stands at the edge of a partition, level with the pin. It takes over either some loads
 # of the net or its driving pin, and returns the net between it and those pins. Only the wire is held:
 # repair_design stops (RSZ-3006) at a held buffer among the loads of a net it buffers, and
 # global_connect skips held cells.
-proc crossing_buffer {net pins edge_x y side} {
+proc crossing_buffer {net pins edge_x y side {cell BUFx12f}} {
     set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster [base_cell BUFx12f]]
+    set master [[ord::get_db] findMaster [base_cell $cell]]
     set index [incr ::crossings]
     set buffer [odb::dbInst_create $block $master crossing_buffer$index]
     set wire [odb::dbNet_create $block crossing$index]
