@@ -1,10 +1,8 @@
 # Scripted ECO on the routed database, ahead of fill: repair of setup and hold under their margins and of
 # slews over the cells' limit against the extracted wires, and a buffer at each output port that leaves
 # from logic. The parasitics come from extract.tcl, run on route.odb in a session of its own. A database
-# with nothing to mend passes unchanged. Otherwise only the nets of new, resized or moved cells lose
-# their wires, and the detailed router, which keeps the wires of every other net in its first passes,
-# routes those, falling back to a route of every net. Its output, eco.odb, is what the finishing stage
-# fills and streams.
+# with nothing to mend passes unchanged. Otherwise every signal net is routed anew from its global
+# route. Its output, eco.odb, is what the finishing stage fills and streams.
 source $::env(FLOW_DIR)/common/session.tcl
 source $::env(FLOW_DIR)/common/floorplan.tcl
 source $::env(FLOW_DIR)/common/report.tcl
@@ -106,33 +104,16 @@ foreach inst $held {
 }
 check_placement -verbose
 
-# nets of every cell that is new, resized or moved lose their wires and are routed again
-proc destroy_wires {nets} {
-    set count 0
-    foreach net $nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr count
-        }
-    }
-    return $count
-}
+# cells that are new, resized or moved
 set touched 0
-set dirty [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     if {![dict exists $before $name] || [dict get $before $name] ne $now} {
         incr touched
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-                dict set dirty [$net getName] $net
-            }
-        }
     }
 }
-puts "eco: $touched instances new, resized or moved, [destroy_wires [dict values $dirty]] nets unrouted"
+puts "eco: $touched instances new, resized or moved"
 
 # misses that repair cannot reach, such as slews on the top's held crossings, leave nothing to route
 if {$touched == 0} {
@@ -143,33 +124,19 @@ if {$touched == 0} {
 
 global_route -end_incremental
 
-# The router stopped on DRT-1231 (a pin without an access point) in four ECO routes, each time at the SE
-# or SI pin of a scan net that still had its wires when it started (runs T7, T8 and B16), and taking
-# that net's wires off led only to the next such pin. After such a stop, or if the kept wires leave
-# misses that the router's iterations cannot clear, every wire goes and the nets are routed anew from
-# their guides.
-proc signal_nets {block} {
-    set nets {}
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-            lappend nets $net
-        }
+# Every wire goes and the nets are routed anew from their guides. With the wires of untouched nets kept,
+# the router stopped on DRT-1231 at scan pins it had not been asked to route (runs T7, T8 and B16), or
+# held the same misses pass after pass: 71 to 75 at T11, 638 and 552 at B18, and 589 and 585 at B25 for
+# two hold buffers.
+set nets 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr nets
     }
-    return $nets
 }
-set rerouted 0
-while {1} {
-    set failed [catch {
-        detailed_route -output_drc $stage_dir/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-    } message]
-    if {$failed && (![string match *DRT-1231* $message] || $rerouted)} {
-        error "eco: detailed routing failed: $message"
-    }
-    if {!$failed && ([drt::detailed_route_num_drvs] <= $::env(ROUTE_DRC_LIMIT) || $rerouted)} break
-    set rerouted 1
-    set reason [expr {$failed ? "a pin without access point" : "[drt::detailed_route_num_drvs] DRC violations with the kept wires"}]
-    puts "eco: $reason, [destroy_wires [signal_nets $block]] nets routed anew"
-}
+puts "eco: $nets nets routed anew from their guides"
+detailed_route -output_drc $stage_dir/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 set violations [drt::detailed_route_num_drvs]
 check_antennas -report_file $stage_dir/eco_antennas.rpt
 puts "eco: $violations DRC violations, $::env(ROUTE_DRC_LIMIT) allowed"
