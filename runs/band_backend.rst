@@ -672,3 +672,41 @@ launching register's and which needs 50 ps of hold; the path already
 holds three hold buffers. The worst hold at global route was +9.9 ps, and
 the ECO repairs only negative slack, so the margin lost in detailed
 routing was not restored.
+
+Hold margin restored by the ECO (runs B24 and B25)
+---------------------------------------------------
+
+B24 is the partition of the second run from an empty build (clone of
+commit 2b75635 beside the lock, ``make signoff SIGNOFF_FLAGS=--record``,
+runs/release.rst). Its placement, tree and global route equal B23's, and
+sign-off gave the same figures (SIGNOFF PASS, 28 checks; ``signoff run
+--release`` PASS, 29 checks). Detailed routing took 45 minutes at 8
+threads, against 65 for B23 on a busier machine.
+
+Flat timing of the block then read the thin hold of the table SRAM address
+pin as a miss in one copy:
+
+::
+
+    u_band2/u_tables.g_table[3].u_sram.u_macro/addr_in[4] (fakeram7_256x32)  389.5  389.1   -0.4 (VIOLATED)
+    u_band0/u_tables.g_table[3].u_sram.u_macro/addr_in[4] (fakeram7_256x32)  385.2  385.4    0.2 (MET)
+
+The partition alone times the same pin at +1.2 ps and its next worst,
+``u_config.skew_x[6]`` at SI, at +4.8 ps, which flat timing reads at +3.6
+ps. In the block the partition's clock arrives through the top's tree
+with its own slew and reconvergence, so its hold reads 1.2 to 1.6 ps
+worse than alone. Two endpoints of the partition were under 5 ps and 19
+under 8 ps at FF.
+
+The ECO stage counted only negative slack as work, so it passed the
+database unchanged. From commit 054bb43 it counts any slack under its
+margins (5 ps of setup and of hold) and any slew over the cells' limit.
+B25 is B24's routed database taken through that ECO.
+
+In its first attempt the ECO inserted two hold buffers and routed their
+nets with the other nets' wires kept. The router held 589 and then 585
+violations in its first two passes, as the same kind of route had done at
+T11 and B18, and the stage would have routed every net anew only after 64
+passes. The attempt was stopped. From commit b975e2d the ECO routes every
+signal net anew from its guides once repair has changed a cell, and B25
+was run again with it.

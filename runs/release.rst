@@ -1,14 +1,112 @@
-Run of record B23 and T13
-=========================
+Runs from an empty build
+========================
 
-``make signoff SIGNOFF_FLAGS=--record`` ran once from a clean clone of
-commit 441c6e8, made beside the lock so that sign-off compared it, with an
-empty build folder and 15 cores. It built the partition from synthesis to
-its views, signed it off beside the top's build, built the top on the
-partition's final views, wrote the hand-off, signed off the top and ran
-the project's own checks. It started at 19:00:17 and ended at 22:13:02,
-3 hours 13 minutes in all. The only change in the clone is
-runs/signoff.csv, which ``--record`` wrote.
+Each run is one ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone
+made beside the lock, so that sign-off compared it, with an empty build
+folder and 15 cores. It builds the partition from synthesis to its views,
+signs it off beside the top's build, builds the top on the partition's
+final views, writes the hand-off, signs off the top and runs the project's
+own checks. The only change in each clone is runs/signoff.csv, which
+``--record`` writes. The latest run comes first.
+
+B24 and T14 (commit 2b75635)
+----------------------------
+
+The run started at 22:44:59 and ended at 01:28:50, 2 hours 44 minutes in
+all. HANDOFF_RUN named it B24/T14.
+
+=================================  ===========  ==============================
+Step                               Ended at     Time
+=================================  ===========  ==============================
+partition synthesis to placement   22:51        7 min
+partition tree, global route       23:05        14 min
+partition detailed route           23:50        45 min at 8 threads
+partition ECO (nothing to mend),   23:56        5 min
+finish, views
+partition sign-off                 00:11        15 min, beside the top's build
+top synthesis to global route      00:03        8 min
+top detailed route                 00:41        38 min at 8 threads
+top ECO (nothing to mend),         00:47        6 min
+finish, hand-off
+top sign-off                       01:16        29 min
+own checks                         01:29        13 min
+=================================  ===========  ==============================
+
+=========  ==============  =============================================
+Level      Verdict         Checks
+=========  ==============  =============================================
+tsa_band   SIGNOFF PASS    28 passed; frozen, antenna, rebuilt, levels,
+                           faults and record not applicable
+tsa_top    SIGNOFF FAIL    28 passed; electrical failed; frozen, antenna,
+                           rebuilt, faults and record not applicable
+hand-off   HANDOFF PASS    24 files, the partition views the same as those
+                           the top was built on
+=========  ==============  =============================================
+
+``signoff run --release`` of the partition, on the same build with its own
+output folder, gave SIGNOFF PASS with 29 checks. The top's was not run,
+since its sign-off failed.
+
+::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 1 pins over; worst u_config._2714_/A2 0.324 ns (at most 0.32)
+            fail slew/shift/SS: 1 pins over; worst u_config._2714_/A2 0.324 ns (at most 0.32)
+
+==============================  =====================  =====================
+Figure                          tsa_band (B24)         tsa_top (T14)
+==============================  =====================  =====================
+setup slack, func SS            +20.7 ps               +133.1 ps
+hold slack, func FF             +1.2 ps                +7.1 ps
+clock slew at TT, worst pin     32.4 ps (at most 60)   48.7 ps
+worst data slew at SS           302.5 ps               324 ps (at most 320)
+IR drop                         0.181% (share 0.5%)    1.571% (share 2.5%)
+power at TT, workload           25.5 mW                138.5 mW
+die                             18,268 um²             92,924 um²
+utilization                     53.5%
+placed cells                    45,044                 17,899
+DRC                             0                      0
+line and branch coverage        98.7%, 98.9%           99.0%, 99.2%
+mutants, all and control        96.7%, 90%             93.3%, 95%
+==============================  =====================  =====================
+
+=================================  ======  ==================================================
+Own check                          Result  Figures
+=================================  ======  ==================================================
+scan shift, partition              PASS    4 chains, 5,552 flops
+scan shift, top                    PASS    8 chains, 24,352 flops
+four-state reset, RTL              PASS    3,774 cycles, no control output unknown
+four-state reset, netlists         PASS    the same on both synthesized netlists
+64x256                             PASS    none in 6 netlists
+flat timing                        FAIL    func and shift FF: hold -0.4 ps inside u_band2;
+                                           SS: setup +21.1 ps, hold +21.3 ps
+physical                           PASS    partition 53.5%, channels 6.0 um, M7 reserved
+IR sum                             PASS    1.752% (at most 3%)
+mutant proofs                      PASS    partition 106 and top 11 proved
+=================================  ======  ==================================================
+
+The balance on the partitions' mean register latency (commit 4450157)
+closed the bin-input hold of T13: flat timing holds them at +21.3 ps at
+SS. Two misses remain, both at thin margins that the ECO passed because
+it counted only negative slack as work:
+
+- Flat hold at FF misses by 0.4 ps at ``u_band2``'s table SRAM 3 address
+  pin (``addr_in[4]``), where the partition alone has +1.2 ps
+  (runs/band_backend.rst, B24 and B25).
+- Sign-off's slew limit of 320 ps is passed by 4 ps at one input of the
+  configuration unit, at the end of a 202 um response crossing from a far
+  partition (runs/top_backend.rst, T14).
+
+Commit 054bb43 makes the ECO count slack under its margins and slews over
+the cells' limit as work, and commit 0962b5e ends each response crossing
+in a buffer at the near partition's edge. Release 1.0 was not made from
+this run.
+
+B23 and T13 (commit 441c6e8)
+----------------------------
+
+The run started at 19:00:17 and ended at 22:13:02, 3 hours 13 minutes in
+all.
 
 =================================  ===========  ==============================
 Step                               Ended at     Time
@@ -27,8 +125,6 @@ top sign-off                       22:02        27 min
 own checks                         22:13        11 min
 =================================  ===========  ==============================
 
-Verdicts
---------
 
 =========  ==============  =============================================
 Level      Verdict         Checks
@@ -75,8 +171,6 @@ and ``FIGURE loop_blocks 2`` on the RTL and, in gatesim, on the final
 netlists of both levels (the workload test from four starting states at
 each level).
 
-Own checks
-----------
 
 =================================  ======  ==================================================
 Check                              Result  Figures
@@ -93,8 +187,7 @@ IR sum                             PASS    1.752% (at most 3%)
 mutant proofs                      PASS    partition 106 and top 11 proved
 =================================  ======  ==================================================
 
-Flat timing fails hold at the top's bin inputs
------------------------------------------------
+Flat timing failed hold at the top's bin inputs, as follows.
 
 Setup passes everywhere (func SS +21.3 ps, inside ``u_band2``). Hold
 fails in all four runs at the top's input registers: the worst is

@@ -61,3 +61,5 @@ T12,33dda23 (clean clone; make signoff) and e388ada (hand-off and sign-off),tsa_
 B22,d8f7f3e (branch band-b22; empty build),tsa_band,global_route,5.9,0.0,5.6,0,,,,,main's RTL with clock leaves over 60 um split after the tree and again after repair (leaves only); the tree stage on B20's placement gave 39.6 ps of clock slew at most; at global route the estimate still gave 91.4 ps at u_config.table_data[0] and 66.6 ps at a detector clock gate; stopped at the start of detailed routing at the end of this pass
 B23,441c6e8 (clean clone beside the lock; make signoff),tsa_band,finish,20.7,0.0,1.2,0,0,6523,45044,53.5,clock end pins beyond 40 um from their buffer moved to a copy of it (f157ba2); global route +7.9/+9.9 with TT clock slew 34.1 ps at most; detailed route 65 min at 8 threads to 0 violations; extracted +14.9/+1.2 so no ECO; sign-off PASS (28 checks) and --release PASS; TT clock slew 32.4 ps
 T13,441c6e8 (clean clone beside the lock; make signoff),tsa_top,finish,87.8,0.0,7.3,0,0,2513,18188,,top on B23's final views; global route +106.7/+9.4; detailed route 35 min at 8 threads to 0 violations; no ECO; sign-off PASS (29 checks); flat timing fails hold at the bin inputs (-7.2 ps SS and -7.5 ps FF) because the tree balance counted from the partitions' latest register and the routed partition branch was 45 ps faster than estimated; three port classes over their partition budgets at the final stage
+B24,2b75635 (clean clone beside the lock; make signoff),tsa_band,finish,20.7,0.0,1.2,0,0,6523,45044,53.5,same placement tree and global route as B23; detailed route 45 min at 8 threads to 0 violations; no ECO (it counted only negative slack); sign-off PASS (28 checks) and --release PASS (29); flat timing of the block reads the table SRAM address pin at -0.4 ps in u_band2
+T14,2b75635 (clean clone beside the lock; make signoff),tsa_top,finish,133.1,0.0,7.1,0,0,2492,17899,,tree balanced on the partitions' mean register latency (4450157): top registers 410.9 ps against partition registers 457.3 ps at the tree stage; global route +114.5/+10.0; detailed route 38 min to 0 violations; no ECO; every port class inside its partition budget; sign-off FAIL on electrical alone (324 ps at u_config._2714_/A2 at the end of a 202 um response crossing; limit 320); flat hold at the bin inputs +21.3 ps at SS

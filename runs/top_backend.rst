@@ -500,3 +500,62 @@ reference from all the block's registers (see runs/release.rst).
 Commit 4450157 makes the partition's views write their mean register
 latency for each corner, and the top's tree and budget report count from
 it.
+
+Top on B24, balanced on the partitions' mean register (run T14)
+---------------------------------------------------------------
+
+T14 is the top of the second run from an empty build (commit 2b75635,
+runs/release.rst), the first with the balance of commit 4450157. The
+partition's views gave its mean register latency (251.6 ps at SS), and
+the tree stage balanced the top's registers 46 ps ahead of it:
+
+::
+
+    clock: top registers 238.2 ps, partition registers 463.1 ps, 0 delay buffers
+    clock: top registers 410.9 ps, partition registers 457.3 ps, 8 delay buffers
+
+Global routing had no overflow, with +114.5 ps of setup at SS and +10.0
+ps of hold at FF. Detailed routing took 38 minutes at 8 threads to 0
+violations, and the ECO had nothing to mend. At the final stage every port
+class lies inside its partition budget, with the partition clock pins at
+217.6 to 222.8 ps and their registers at 469.2 to 474.4 ps:
+
+::
+
+    u_band0  reply_data*  input    200.0   165.9    34.1  u_band0/reply_data[56]
+    u_band1  cfg_*        input    360.0   310.3    49.7  u_band1/cfg_wdata[4]
+    u_band3  feed_*       input    350.0   271.8    78.2  u_band3/feed_y[50]
+    port classes over budget: 0
+
+Flat timing now holds the bin inputs (+21.3 ps at SS, where T13 had
+-7.2 ps). It failed at FF inside ``u_band2`` by 0.4 ps, at the partition's
+thin hold (runs/band_backend.rst, B24 and B25).
+
+Sign-off failed one check, electrical, at one pin in both modes:
+
+::
+
+    fail slew/func/SS: 1 pins over; worst u_config._2714_/A2 0.324 ns (at most 0.32)
+
+The flow's own report had the same pin at 324.0 ps, an AND input on the
+configuration unit's read-data bus that one gate drives across the
+configuration column. The ECO passed it, because it counted only negative
+slack and unbuffered output ports as work, so the slew was never
+repaired. Commit 054bb43 counts slews over the cells' limit as work
+(ECO_MAX_TRANSITION, 320 ps at the top). In the flow's view, seven pins
+were over 320 ps, six of them on the held crossings (partition feed and
+configuration pins and band0_y outputs), which sign-off does not judge
+against that limit.
+
+==============================  ===========  ===========
+Figure (sign-off)               T13          T14
+==============================  ===========  ===========
+setup at SS                     +87.8 ps     +133.1 ps
+hold at FF                      +7.3 ps      +7.1 ps
+TT clock slew                   48.2 ps      48.7 ps
+worst data slew at SS           under 320    324 ps
+IR drop                         1.571%       1.571%
+placed cells                    18,188       17,899
+flat hold (FF)                  -7.5 ps      -0.4 ps
+verdict                         PASS         FAIL
+==============================  ===========  ===========

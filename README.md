@@ -11,56 +11,61 @@ and four instances of the hardened band partition `tsa_band`. It is built in
 ASAP7 for a 1.1 GHz core clock on the SRAM release that withdraws the 64x256
 shape.
 
-**Both levels sign off; no release yet.** In the run of record (B23 and
-T13, one `make signoff` from a clean clone of commit 441c6e8 and an empty
-build folder, 3 hours 13 minutes) `signoff run` gives SIGNOFF PASS at
-`tsa_band` and at `tsa_top`. One of the project's own checks fails: flat
-timing misses hold by 7.5 ps at the top's bin inputs, because the top's
-clock tree was balanced against the partitions' latest register rather than
-their mean. The fix (commit 4450157) is not yet through a run of record,
-so release 1.0 is not made. Open items are listed below.
+**Not signed off; no release yet.** In the latest run from an empty
+build (B24 and T14, one `make signoff` from a clean clone of commit
+2b75635, 2 hours 44 minutes) `signoff run` gives SIGNOFF PASS at
+`tsa_band` and SIGNOFF FAIL at `tsa_top`, on one pin whose slew is 4 ps
+over the 320 ps limit. Flat timing, one of the project's own checks,
+misses hold by 0.4 ps inside one partition copy. The bin-input hold miss
+of the run before (B23 and T13) is closed. The fixes of both misses
+(commits 054bb43, b975e2d and 0962b5e) have not been through a run from
+an empty build, so release 1.0 is not made. Open items are listed below.
 
 ![tsa_top routed](doc/images/tsa_top_final.png)
 
-The routed top of run T13, drawn by the flow from its final layout: the
+The routed top of run T14, drawn by the flow from its final layout: the
 splitter column with its 16 SRAMs on the west edge and the four partitions
-(run B23) as blocks, under the M6 and M7 straps of the grid.
+(run B24) as blocks, under the M6 and M7 straps of the grid.
 
 ## Status
 
-Figures come from the run of record (`runs/release.rst`, `runs/runs.csv`
-rows B23 and T13, `runs/signoff.csv` recorded by it), unless a row names
-another run.
+Figures come from the latest run from an empty build (`runs/release.rst`,
+`runs/runs.csv` rows B24 and T14, `runs/signoff.csv` recorded by it),
+unless a row names another run.
 
 | Level | Run | Verdict |
 |---|---|---|
-| tsa_band | B23 (441c6e8) | SIGNOFF PASS, 28 checks pass; `signoff run --release` PASS, 29 checks |
-| tsa_top | T13 on B23 (441c6e8) | SIGNOFF PASS, 29 checks pass; `signoff run --release` not valid (see Open items) |
-| hand-off | T13 and B23 | HANDOFF PASS, 24 files with a manifest |
-| own checks | T13 and B23 | 8 of 9 pass; flat timing FAIL (hold -7.2 ps at SS, -7.5 ps at FF) |
+| tsa_band | B24 (2b75635) | SIGNOFF PASS, 28 checks pass; `signoff run --release` PASS, 29 checks |
+| tsa_top | T14 on B24 (2b75635) | SIGNOFF FAIL, 28 checks pass; electrical fails (324 ps of slew at `u_config._2714_/A2`, at most 320) |
+| hand-off | T14 and B24 | HANDOFF PASS, 24 files with a manifest naming run B24/T14 |
+| own checks | T14 and B24 | 8 of 9 pass; flat timing FAIL (hold -0.4 ps at FF inside `u_band2`) |
+| tsa_band and tsa_top | B23 and T13 (441c6e8) | both SIGNOFF PASS; flat timing failed hold at the bin inputs (-7.5 ps at FF) |
 
 What closed in this pass:
 
-- The partition's clock slew at TT is 32.4 ps at worst (at most 60; B20
-  had 79.4 ps). Clock pins more than 40 um from their tree buffer now get
-  a copy of that buffer, after the tree, after its repair and after the
-  repair at global route (commit f157ba2, `runs/band_backend.rst`).
-- One `make signoff` from an empty build gave SIGNOFF PASS at both levels
-  in 3 hours 13 minutes, with the partition routed in 65 minutes and the
-  top in 35.
-- The integration notes take their run figures from a generator
-  (`scripts/integration_figures.py`, with a self-test), now from T13.
+- The top's clock tree is balanced on the partitions' mean register
+  latency, which the partition's views write for each corner (commit
+  4450157). Flat timing holds the bin inputs at +21.3 ps at SS (T13: -7.2
+  ps), and every port class at the top lies inside its partition budget
+  at the final stage.
+- Partition mutant survivors 6 and 93 are proved equivalent for input
+  sequences with one reset at the start (`runs/mutant_survivors.rst`).
+- The ECO counts slack under its margins and slews over the cells' limit
+  as work (commit 054bb43) and routes every net anew once it has changed
+  a cell (commit b975e2d), and each response crossing ends in a buffer at
+  the near partition's edge (commit 0962b5e). They answer the two misses
+  of T14 and have not been through a run from an empty build.
 
 | Item | State |
 |---|---|
 | specification, plan, review tables | `doc/interface.rst`, `doc/plan.rst`, `doc/design_review.rst` (R1 to R12, S1 to S5, P1 to P5) |
-| banking note, integration notes | `doc/banking.rst`, `doc/integration.rst` with `doc/integration_figures.rst` (T13 and B23) |
+| banking note, integration notes | `doc/banking.rst`, `doc/integration.rst` with `doc/integration_figures.rst` (T14 and B24) |
 | RTL of both levels, full size | COEF_WIDTH 10; changed after the freeze of 4140b70 for review items P3 and P5 and run B19 (commits 1a24012 and c882b03) |
-| reference model and testbench (12 runs, 19 tests) | all pass on the RTL (CI) and on the synthesized and final netlists of B23 and T13 (gatesim) |
+| reference model and testbench (12 runs, 19 tests) | all pass on the RTL (CI) and on the synthesized and final netlists of B24 and T14 (gatesim) |
 | coverage, mutants | top 99.0% lines, 99.2% branches, mutants 93.3% and 95%; partition 98.7%, 98.9%, mutants 96.7% and 90% |
-| tsa_band back end | B23: SIGNOFF PASS |
-| tsa_top back end | T13: SIGNOFF PASS; flat hold miss at the bin inputs |
-| release 1.0 | not made: flat timing fails, and the fix has not been through a run of record |
+| tsa_band back end | B24: SIGNOFF PASS; hold +1.2 ps alone, -0.4 ps in flat timing of the block |
+| tsa_top back end | T14: SIGNOFF FAIL on one slew (324 ps, at most 320) |
+| release 1.0 | not made: the top does not sign off, flat timing fails, and the fixes have not been through a run from an empty build |
 
 ### RTL changes after the freeze
 
@@ -71,27 +76,28 @@ registered, run B19's table queue path).
 
 ## Targets and measured results
 
-Bench figures come from every CI run and from the gatesim runs of B23 and
-T13. Layout figures come from the runs named in the last column.
+Bench figures come from every CI run and from the gatesim runs of B24 and
+T14. Layout figures come from the runs named in the last column.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core clock | 1.1 GHz at SS, 0.63 V, 100 C | 909 ps in every SDC | |
-| throughput | one block per polarization every 68 cycles | 68 cycles (bench_block_cycles) | bench on the RTL; gatesim on the final netlists of B23 and T13 |
-| latency at zero delay | at most 88 cycles | 76 cycles (bench_latency_cycles) | bench on the RTL; gatesim on the final netlists of B23 and T13 |
-| loop delay | error of block n used by block n+2 at the latest | 2 blocks (bench_loop_blocks) | bench on the RTL; gatesim on B23 and T13 |
+| throughput | one block per polarization every 68 cycles | 68 cycles (bench_block_cycles) | bench on the RTL; gatesim on the final netlists of B24 and T14 |
+| latency at zero delay | at most 88 cycles | 76 cycles (bench_latency_cycles) | bench on the RTL; gatesim on the final netlists of B24 and T14 |
+| loop delay | error of block n used by block n+2 at the latest | 2 blocks (bench_loop_blocks) | bench on the RTL; gatesim on B24 and T14 |
 | loop after a delay wrap | one skip or stuff per sample of drift | 1, 1, 2 and 2 flags for drifts of +1, -1, +2 and -2 samples (wrap_track) | bench |
-| no 64x256 instance | none in any netlist | none in the synthesized, final and hand-off netlists of both levels | CI, B23, T13 |
-| partition setup and hold slack | 0 at SS and FF after routing | setup +20.7 ps at SS, hold +1.2 ps at FF | B23 sign-off |
-| top setup and hold slack | 0 after routing | setup +87.8 ps at SS, hold +7.3 ps at FF, shift met | T13 sign-off |
-| flat setup and hold slack | 0 after routing | setup +21.3 ps at SS; hold -7.2 ps at SS and -7.5 ps at FF at the bin inputs (FAIL) | T13 and B23, make check-flat-sta |
-| clock slew | at most 60 ps at TT (sign-off) | partition 32.4 ps, top 48.2 ps | B23, T13 sign-off |
-| partition cells | about 27,000 (estimate) | 38,728 synthesized, 45,044 placed with taps and repair | B23 |
-| SLVT share | at most 25% of cells | 5.5% of the partition's cells, 3.1% of the top's | B23, T13, make check-physical |
-| partition utilization | 54% on the final layout (53% to 55%) | 53.5%, core 173.124 x 102.060 um, die 18,268 um² (at most 18,300) | B23 |
-| outline | about twice as wide as tall, die at most 93,000 um² | die 428.598 x 216.810 um (1.98, 92,924 um²), channels 6.0 um | T13 |
-| IR drop | 3% per rail (2.5% top, 0.5% partition) | top 1.571%, partition 0.181%, sum 1.752% | T13 and B23 sign-off, make check-ir-sum |
-| power | | 138.6 mW for the block, 25.5 mW per partition | T13, B23 |
+| no 64x256 instance | none in any netlist | none in the synthesized, final and hand-off netlists of both levels | CI, B24, T14 |
+| partition setup and hold slack | 0 at SS and FF after routing | setup +20.7 ps at SS, hold +1.2 ps at FF | B24 sign-off |
+| top setup and hold slack | 0 after routing | setup +133.1 ps at SS, hold +7.1 ps at FF, shift met | T14 sign-off |
+| flat setup and hold slack | 0 after routing | setup +21.1 ps at SS, hold +21.3 ps at SS; hold -0.4 ps at FF inside `u_band2` (FAIL) | T14 and B24, make check-flat-sta |
+| slew | at most 320 ps (cells' limit, sign-off) | partition 302.5 ps; top 324 ps at one pin (FAIL) | B24, T14 sign-off |
+| clock slew | at most 60 ps at TT (sign-off) | partition 32.4 ps, top 48.7 ps | B24, T14 sign-off |
+| partition cells | about 27,000 (estimate) | 38,728 synthesized, 45,044 placed with taps and repair | B24 |
+| SLVT share | at most 25% of cells | 5.5% of the partition's cells, 3.1% of the top's | B24, T14, make check-physical |
+| partition utilization | 54% on the final layout (53% to 55%) | 53.5%, core 173.124 x 102.060 um, die 18,268 um² (at most 18,300) | B24 |
+| outline | about twice as wide as tall, die at most 93,000 um² | die 428.598 x 216.810 um (1.98, 92,924 um²), channels 6.0 um | T14 |
+| IR drop | 3% per rail (2.5% top, 0.5% partition) | top 1.571%, partition 0.181%, sum 1.752% | T14 and B24 sign-off, make check-ir-sum |
+| power | | 138.5 mW for the block, 25.5 mW per partition | T14, B24 |
 | SRAM macros | 24 in the 64x256 plan | 48 (16 at the top, 8 per partition) | |
 
 The partition is larger than the plan's estimate of 27,000 cells, so its
@@ -101,7 +107,7 @@ one routed (runs B12 to B17 in `runs/band_backend.rst`).
 
 ![tsa_band routed](doc/images/tsa_band_final.png)
 
-The routed partition of run B23: band buffer SRAM pairs in the west
+The routed partition of run B24: band buffer SRAM pairs in the west
 corners and table pairs in the east corners, each pair facing a logic
 channel.
 
@@ -168,8 +174,8 @@ cannot run, and is seen to fail on its bad input in `tests/cases/` by
 | SLVT share, utilization (R11), outline, pin sides, channels and M7 reservation (R12) | `scripts/check_physical.tcl` | `physical_bad.tcl` |
 | top IR drop from the bumps plus the partition's drop (R10) | `scripts/check_ir_sum.py` | `ir_*_report.json` |
 
-On the layouts of B23 and T13 (`make signoff-checks` and `make
-check-ir-sum` in the run of record, commit 441c6e8):
+On the layouts of B24 and T14 (`make signoff-checks` in the run from an
+empty build of commit 2b75635):
 
 | Check | Result |
 |---|---|
@@ -178,8 +184,8 @@ check-ir-sum` in the run of record, commit 441c6e8):
 | four-state reset, RTL and both synthesized netlists | PASS, 3,774 cycles, no control output unknown after reset |
 | 64x256 | PASS, none in 6 netlists (synthesized, final and hand-off of both levels) |
 | physical | PASS: partition 53.5% (53% to 55%), SLVT 5.5% of cells; top SLVT 3.1%, outline, pin sides, channels 6.0 um, M7 one track in three free |
-| mutant proofs | PROVED for partition mutant 106 and top mutant 11 (`scripts/mutant_equiv.py`, on the RTL); partition survivors 6 and 93 proved later, with reset only at the start |
-| flat timing | FAIL in all four runs: setup met (func SS +21.3 ps); hold -7.2 ps at SS and -7.5 ps at FF (-192.8 ps in all), bin inputs into `u_input` |
+| mutant proofs | PROVED for partition mutant 106 and top mutant 11 (`scripts/mutant_equiv.py`, on the RTL); partition survivors 6 and 93 proved after the run (commit 69059b3, 72 facts and cases in 128 s), with reset only at the start |
+| flat timing | FAIL at FF in both modes: hold -0.4 ps at `u_band2/u_tables.g_table[3].u_sram.u_macro/addr_in[4]`; PASS at SS (setup +21.1 ps, hold +21.3 ps) |
 | IR sum | PASS, 1.752% (top 1.571%, partition 0.181%, at most 3%) |
 
 Flat timing reads each mode's SDC unchanged. OpenSTA drops the rising
@@ -191,41 +197,35 @@ reaches (none in all four runs).
 
 ## Open items and known weaknesses
 
-- Flat timing misses hold at the top's bin inputs (-7.5 ps at FF in
-  T13). Flat timing counts the ports from the mean clock arrival of all
-  the block's registers, most of them in the partitions, and the top's
-  sign-off on the partition views counts from the top's registers alone.
-  T13's tree placed the top's registers 50 ps ahead of the partitions'
-  latest register (the views' max_clock_tree_path) where their mean
-  register is 63 ps earlier, and the routed branch to the partition clock
-  pins came out 43 to 52 ps faster than its estimate. The partitions'
-  registers were therefore about 50 ps early against the top's, and the
-  flat reference fell 77 ps (SS) and 33 ps (FF) before the top's. Commit
-  4450157 balances against the partitions' mean register latency, which
-  the partition's views now write. It has not been through a run of
-  record.
-- The top's final budget report put three port classes over their
-  partition budgets (cfg into `u_band1` 395.3 of 360 ps, feed into
-  `u_band3` 368.3 of 350 ps, reply into `u_band0` 205.0 of 200 ps) on the
-  same reference; flat setup holds them with margin (cfg +202.5 ps).
-- `signoff run --release` of the top in the run of record failed its
-  record check only: the clone's runs/signoff.csv was reset to the
-  committed copy while that run was going, so it compared T13 with T12's
-  figures. It was not run again on T13.
-- The partition's hold slack is thin (+1.2 ps at FF, at a table SRAM
-  address pin). The ECO repairs only negative slack, so the 10 ps margin
-  that repair keeps before routing is not restored after it.
+- The top's sign-off fails on one slew in T14: 324 ps at
+  `u_config._2714_/A2` (at most 320), at the end of a held response
+  crossing that runs 202 um from its buffer beside a far partition to the
+  configuration unit. Commit 0962b5e ends each such crossing in a buffer at
+  the near partition's edge, and commit 054bb43 lets the ECO repair slews
+  over the cells' limit. Neither has been through a run from an empty
+  build (signoff/pending, tsa_top:electrical).
+- Flat timing misses hold by 0.4 ps at FF at a table SRAM address pin in
+  `u_band2`, where the partition alone has +1.2 ps. The partition's
+  clock reaches it through the top's tree, which reads its hold 1.2 to
+  1.6 ps worse. The ECO passed B24 unchanged because it repaired only
+  negative slack. From commit 054bb43 it repairs hold under its 5 ps
+  margin (signoff/pending, flat-sta).
+- Six pins on the top's held crossings (partition feed and configuration
+  inputs and `band0_y` outputs) are over 320 ps of slew in the flow's own
+  report (up to 356 ps at `u_band1/feed_y[48]`). Sign-off does not judge
+  those pins against that limit, and the partition budgets include their
+  delay.
+- `signoff run --release` of the top has not passed on a run from an
+  empty build: T13's failed its record check only (its clone's
+  runs/signoff.csv was reset while it ran), and T14's sign-off failed.
 - The top's hand-off Liberty has min_clock_tree_path above
   max_clock_tree_path at every corner (the partition's views have them the
   right way round); the cause was not traced.
 - The top's VSS M9 straps leave a 16.2 um gap (x 61.28 to 77.48 um) where
   the dense straps over the splitter meet the sparse ones; IR passes.
-- The hand-off manifest of the run of record names its run as unnamed
-  (`HANDOFF_RUN` was not set) and its commit as having local changes (the
-  runs/signoff.csv that `--record` wrote).
-- The ECO counts only slack misses and port buffers as work, so slews
-  over the cells' limits after routing are left to sign-off; its route
-  with the kept wires did not converge on T11 and B18.
+- The hand-off manifest of a run from an empty build names its commit as
+  having local changes (the runs/signoff.csv that `--record` wrote).
+- The ECO's route with the kept wires did not converge on T11 and B18.
 - In the partition's mutant draw survivor 106 and in the top's survivor
   11 are proved equivalent (11 under an invariant that is itself argued,
   not proved). Survivors 6 and 93 are proved for sequences with one reset
