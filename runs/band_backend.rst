@@ -710,3 +710,21 @@ T11 and B18, and the stage would have routed every net anew only after 64
 passes. The attempt was stopped. From commit b975e2d the ECO routes every
 signal net anew from its guides once repair has changed a cell, and B25
 was run again with it.
+
+The ECO (run again on B24's routed database, in a copy of that build)
+inserted two hold buffers for the two endpoints under 5 ps (the table SRAM
+address pin and ``u_config.skew_x[6]`` at SI), and routed all 45,247 signal nets anew from their
+guides in 50 minutes at 8 threads (10,373 violations after the first pass,
+1,562 after the second, 0 at the end). Sign-off of B25 passed:
+
+==============================  ===========  ===========
+Figure (sign-off)               B24          B25
+==============================  ===========  ===========
+setup at SS                     +20.7 ps     +14.0 ps
+hold at FF                      +1.2 ps      +5.6 ps
+TT clock slew, worst pin        32.4 ps      35.2 ps
+worst data slew at SS           302.5 ps     295.9 ps
+IR drop                         0.181%       0.181%
+placed cells                    45,044       45,046
+verdict                         PASS         PASS
+==============================  ===========  ===========

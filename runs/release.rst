@@ -102,6 +102,27 @@ the cells' limit as work, and commit 0962b5e ends each response crossing
 in a buffer at the near partition's edge. Release 1.0 was not made from
 this run.
 
+After B24 and T14
+-----------------
+
+The two fixes were run from B24's and T14's databases, each in a copy of
+that build, and not from an empty build:
+
+- B25 is B24's routed database through the ECO of commit b975e2d (two
+  hold buffers, every net routed again in 50 minutes). SIGNOFF PASS with
+  28 checks, setup +14.0 ps at SS, hold +5.6 ps at FF; ``signoff run
+  --release`` PASS with 29 checks.
+- T15 is T14's build from global placement with the crossing hook of
+  commit 0962b5e, on B24's views. SIGNOFF PASS with 29 checks, setup
+  +132.5 ps at SS, hold +5.5 ps at FF, worst slew 311.3 ps of 320.
+- Flat timing of T15 passed all four runs with B24 (hold +0.2 ps at FF)
+  and with B25 in its place (hold +4.7 ps at FF, setup +15.1 ps at SS).
+
+The top on B25's views, which the flow at commit b975e2d builds, was
+started in a third copy of the build and had not finished routing when
+work stopped, so it has no figures. Release 1.0 needs one run from an
+empty build of the current flow.
+
 B23 and T13 (commit 441c6e8)
 ----------------------------
 

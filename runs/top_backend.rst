@@ -559,3 +559,50 @@ placed cells                    18,188       17,899
 flat hold (FF)                  -7.5 ps      -0.4 ps
 verdict                         PASS         FAIL
 ==============================  ===========  ===========
+
+Response crossings ending at the near partition (run T15)
+----------------------------------------------------------
+
+T15 is T14's build (on B24's final views) taken again from global
+placement with the crossing hook of commit 0962b5e alone, so that the
+partition stayed B24 and the top's ECO was that of T14. Each of the 66
+response crossings from a far partition now ends in a BUFx4 in the
+channel west of the near partition, and only the wire between the two
+buffers is held:
+
+::
+
+    crossings: 687 buffers, 201 of them driving their output port and 66 at the splitter's end of a response crossing
+
+Detailed routing took 47 minutes at 8 threads to 0 violations (beside
+B25's ECO route), and the ECO
+had nothing to mend. Sign-off passed with 29 checks. The worst slew is
+now at a landing buffer's input, 311.3 ps of 320. The routed partition
+clock pins came out at 161.0 to 167.4 ps against 206.3 to 206.7 ps at the
+tree stage, as in T13, so the final budget report again puts two classes
+over their partition budgets on its reference (cfg into ``u_band1`` 378.6
+of 360 ps, reply into ``u_band0`` 207.2 of 200 ps). Flat timing passed
+in all four runs, with B24 at 0.2 ps of hold at FF, and with B25's
+sign-off netlist and parasitics in place of B24's at 4.7 ps (setup +15.1
+ps at SS, hold +20.3 ps at SS). That second check combines a top built on
+B24's views with B25, whose ports and clock tree are B24's but whose wires
+were all routed again.
+
+==============================  ===========  ===========
+Figure (sign-off)               T14          T15
+==============================  ===========  ===========
+setup at SS                     +133.1 ps    +132.5 ps
+hold at FF                      +7.1 ps      +5.5 ps
+TT clock slew                   48.7 ps      49.1 ps
+worst data slew at SS           324 ps       311.3 ps
+IR drop                         1.571%       1.571%
+placed cells                    17,899       17,954
+flat hold at FF, with B24       -0.4 ps      +0.2 ps
+flat hold at FF, with B25                    +4.7 ps
+verdict                         FAIL         PASS
+==============================  ===========  ===========
+
+The partition branch of the tree is not stable after routing: its clock
+pins came out 41 to 46 ps faster than the tree stage's estimate in T13 and
+T15, and 11 to 16 ps slower in T14. The balance is exact only at the tree
+stage.

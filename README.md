@@ -11,27 +11,31 @@ and four instances of the hardened band partition `tsa_band`. It is built in
 ASAP7 for a 1.1 GHz core clock on the SRAM release that withdraws the 64x256
 shape.
 
-**Not signed off; no release yet.** In the latest run from an empty
-build (B24 and T14, one `make signoff` from a clean clone of commit
-2b75635, 2 hours 44 minutes) `signoff run` gives SIGNOFF PASS at
-`tsa_band` and SIGNOFF FAIL at `tsa_top`, on one pin whose slew is 4 ps
-over the 320 ps limit. Flat timing, one of the project's own checks,
-misses hold by 0.4 ps inside one partition copy. The bin-input hold miss
-of the run before (B23 and T13) is closed. The fixes of both misses
-(commits 054bb43, b975e2d and 0962b5e) have not been through a run from
-an empty build, so release 1.0 is not made. Open items are listed below.
+**Not signed off from an empty build; no release yet.** In the latest
+run from an empty build (B24 and T14, one `make signoff` from a clean
+clone of commit 2b75635, 2 hours 44 minutes) `signoff run` gives SIGNOFF
+PASS at `tsa_band` and SIGNOFF FAIL at `tsa_top`, on one pin whose slew
+is 4 ps over the 320 ps limit, and flat timing misses hold by 0.4 ps
+inside one partition copy. Both were fixed and rerun from those databases:
+the partition through the new ECO (B25) and the top from global placement
+with its response crossings ending at the near partition (T15, on B24's
+views) give SIGNOFF PASS, and flat timing passes with either partition.
+The top on B25's views and the run from an empty build of the current
+flow have not been made, so release 1.0 is not made. Open items are listed
+below.
 
 ![tsa_top routed](doc/images/tsa_top_final.png)
 
-The routed top of run T14, drawn by the flow from its final layout: the
+The routed top of run T15, drawn by the flow from its final layout: the
 splitter column with its 16 SRAMs on the west edge and the four partitions
 (run B24) as blocks, under the M6 and M7 straps of the grid.
 
 ## Status
 
 Figures come from the latest run from an empty build (`runs/release.rst`,
-`runs/runs.csv` rows B24 and T14, `runs/signoff.csv` recorded by it),
-unless a row names another run.
+`runs/runs.csv` rows B24 and T14) and from the reruns of its databases
+(rows B25 and T15, whose sign-off figures `runs/signoff.csv` holds),
+as each row names.
 
 | Level | Run | Verdict |
 |---|---|---|
@@ -39,6 +43,9 @@ unless a row names another run.
 | tsa_top | T14 on B24 (2b75635) | SIGNOFF FAIL, 28 checks pass; electrical fails (324 ps of slew at `u_config._2714_/A2`, at most 320) |
 | hand-off | T14 and B24 | HANDOFF PASS, 24 files with a manifest naming run B24/T14 |
 | own checks | T14 and B24 | 8 of 9 pass; flat timing FAIL (hold -0.4 ps at FF inside `u_band2`) |
+| tsa_band | B25 (b975e2d, B24's routed database through the ECO) | SIGNOFF PASS, 28 checks; `signoff run --release` PASS, 29 checks; hold +5.6 ps at FF |
+| tsa_top | T15 (T14's build from global placement with the crossing hook of 0962b5e, on B24's views) | SIGNOFF PASS, 29 checks; worst slew 311.3 ps |
+| flat timing | T15 with B24, and with B25 | PASS in all four runs each (hold at FF +0.2 ps and +4.7 ps) |
 | tsa_band and tsa_top | B23 and T13 (441c6e8) | both SIGNOFF PASS; flat timing failed hold at the bin inputs (-7.5 ps at FF) |
 
 What closed in this pass:
@@ -52,9 +59,11 @@ What closed in this pass:
   sequences with one reset at the start (`runs/mutant_survivors.rst`).
 - The ECO counts slack under its margins and slews over the cells' limit
   as work (commit 054bb43) and routes every net anew once it has changed
-  a cell (commit b975e2d), and each response crossing ends in a buffer at
-  the near partition's edge (commit 0962b5e). They answer the two misses
-  of T14 and have not been through a run from an empty build.
+  a cell (commit b975e2d). On B24 it added two hold buffers and routed in
+  50 minutes (B25, hold +5.6 ps).
+- Each response crossing from a far partition ends in a buffer at the
+  near partition's edge (commit 0962b5e). T15's worst slew is 311.3 ps
+  (T14: 324 ps at one pin, over the 320 ps limit).
 
 | Item | State |
 |---|---|
@@ -63,9 +72,9 @@ What closed in this pass:
 | RTL of both levels, full size | COEF_WIDTH 10; changed after the freeze of 4140b70 for review items P3 and P5 and run B19 (commits 1a24012 and c882b03) |
 | reference model and testbench (12 runs, 19 tests) | all pass on the RTL (CI) and on the synthesized and final netlists of B24 and T14 (gatesim) |
 | coverage, mutants | top 99.0% lines, 99.2% branches, mutants 93.3% and 95%; partition 98.7%, 98.9%, mutants 96.7% and 90% |
-| tsa_band back end | B24: SIGNOFF PASS; hold +1.2 ps alone, -0.4 ps in flat timing of the block |
-| tsa_top back end | T14: SIGNOFF FAIL on one slew (324 ps, at most 320) |
-| release 1.0 | not made: the top does not sign off, flat timing fails, and the fixes have not been through a run from an empty build |
+| tsa_band back end | B24: SIGNOFF PASS, flat hold -0.4 ps; B25: SIGNOFF PASS, flat hold +4.7 ps |
+| tsa_top back end | T14: SIGNOFF FAIL on one slew (324 ps, at most 320); T15: SIGNOFF PASS |
+| release 1.0 | not made: the current flow has not been run from an empty build |
 
 ### RTL changes after the freeze
 
@@ -87,10 +96,10 @@ T14. Layout figures come from the runs named in the last column.
 | loop delay | error of block n used by block n+2 at the latest | 2 blocks (bench_loop_blocks) | bench on the RTL; gatesim on B24 and T14 |
 | loop after a delay wrap | one skip or stuff per sample of drift | 1, 1, 2 and 2 flags for drifts of +1, -1, +2 and -2 samples (wrap_track) | bench |
 | no 64x256 instance | none in any netlist | none in the synthesized, final and hand-off netlists of both levels | CI, B24, T14 |
-| partition setup and hold slack | 0 at SS and FF after routing | setup +20.7 ps at SS, hold +1.2 ps at FF | B24 sign-off |
-| top setup and hold slack | 0 after routing | setup +133.1 ps at SS, hold +7.1 ps at FF, shift met | T14 sign-off |
-| flat setup and hold slack | 0 after routing | setup +21.1 ps at SS, hold +21.3 ps at SS; hold -0.4 ps at FF inside `u_band2` (FAIL) | T14 and B24, make check-flat-sta |
-| slew | at most 320 ps (cells' limit, sign-off) | partition 302.5 ps; top 324 ps at one pin (FAIL) | B24, T14 sign-off |
+| partition setup and hold slack | 0 at SS and FF after routing | setup +20.7 ps at SS, hold +1.2 ps at FF (B24); +14.0 ps and +5.6 ps (B25) | B24 and B25 sign-off |
+| top setup and hold slack | 0 after routing | setup +133.1 ps at SS, hold +7.1 ps at FF, shift met (T14); +132.5 ps and +5.5 ps (T15) | T14 and T15 sign-off |
+| flat setup and hold slack | 0 after routing | T14 with B24: setup +21.1 ps at SS, hold -0.4 ps at FF inside `u_band2` (FAIL); T15 with B25: setup +15.1 ps at SS, hold +4.7 ps at FF (PASS) | make check-flat-sta |
+| slew | at most 320 ps (cells' limit, sign-off) | partition 302.5 ps (B24), 295.9 ps (B25); top 324 ps at one pin (T14, FAIL), 311.3 ps (T15) | sign-off |
 | clock slew | at most 60 ps at TT (sign-off) | partition 32.4 ps, top 48.7 ps | B24, T14 sign-off |
 | partition cells | about 27,000 (estimate) | 38,728 synthesized, 45,044 placed with taps and repair | B24 |
 | SLVT share | at most 25% of cells | 5.5% of the partition's cells, 3.1% of the top's | B24, T14, make check-physical |
@@ -107,7 +116,7 @@ one routed (runs B12 to B17 in `runs/band_backend.rst`).
 
 ![tsa_band routed](doc/images/tsa_band_final.png)
 
-The routed partition of run B24: band buffer SRAM pairs in the west
+The routed partition of run B25: band buffer SRAM pairs in the west
 corners and table pairs in the east corners, each pair facing a logic
 channel.
 
@@ -197,19 +206,19 @@ reaches (none in all four runs).
 
 ## Open items and known weaknesses
 
-- The top's sign-off fails on one slew in T14: 324 ps at
-  `u_config._2714_/A2` (at most 320), at the end of a held response
-  crossing that runs 202 um from its buffer beside a far partition to the
-  configuration unit. Commit 0962b5e ends each such crossing in a buffer at
-  the near partition's edge, and commit 054bb43 lets the ECO repair slews
-  over the cells' limit. Neither has been through a run from an empty
-  build (signoff/pending, tsa_top:electrical).
-- Flat timing misses hold by 0.4 ps at FF at a table SRAM address pin in
-  `u_band2`, where the partition alone has +1.2 ps. The partition's
-  clock reaches it through the top's tree, which reads its hold 1.2 to
-  1.6 ps worse. The ECO passed B24 unchanged because it repaired only
-  negative slack. From commit 054bb43 it repairs hold under its 5 ps
-  margin (signoff/pending, flat-sta).
+- The current flow (commit b975e2d) has not been run from an empty build.
+  Its partition is B25 and its top has not been built: T15 is the top on
+  B24's views, and the top on B25's views was stopped while routing. The
+  fixes of T14's two misses therefore stand on reruns of its databases.
+- The margins are thin: T15's worst slew is 311.3 ps of 320, at the
+  input of a landing buffer at the end of a held crossing, and flat hold
+  at FF is +0.2 ps with B24 and +4.7 ps with B25. Flat timing reads a
+  partition's hold 1.2 to 1.6 ps worse than the partition alone.
+- The routed branch to the partition clock pins does not keep the tree
+  stage's estimate: 41 to 46 ps faster in T13 and T15, 11 to 16 ps slower
+  in T14. The final budget report of T15 puts cfg into `u_band1` (378.6
+  of 360 ps) and reply into `u_band0` (207.2 of 200 ps) over their
+  partition budgets on its reference; flat setup passes.
 - Six pins on the top's held crossings (partition feed and configuration
   inputs and `band0_y` outputs) are over 320 ps of slew in the flow's own
   report (up to 356 ps at `u_band1/feed_y[48]`). Sign-off does not judge
