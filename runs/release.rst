@@ -118,10 +118,20 @@ that build, and not from an empty build:
 - Flat timing of T15 passed all four runs with B24 (hold +0.2 ps at FF)
   and with B25 in its place (hold +4.7 ps at FF, setup +15.1 ps at SS).
 
-The top on B25's views, which the flow at commit b975e2d builds, was
-started in a third copy of the build and had not finished routing when
-work stopped, so it has no figures. Release 1.0 needs one run from an
-empty build of the current flow.
+The top on B25's views, which the flow at commit b975e2d builds (T16, in
+a third copy of the build), routed to 0 violations, and its ECO saw 11
+slews over 320 ps on held crossings and changed nothing. Its sign-off
+failed on electrical alone, 1.3 ps over at a landing buffer's input:
+
+::
+
+    fail slew/func/SS: 1 pins over; worst crossing_buffer664/A 0.3213 ns (at most 0.32)
+
+Its setup was +133.0 ps at SS and hold +5.3 ps at FF. Its own checks had
+not finished when work stopped. The held crossing from the far partition
+to the landing buffer is about 180 um, and its end slew lies at 311 to 321
+ps from run to run, so it has to become shorter or stronger. Release 1.0
+needs that and one run from an empty build of the resulting flow.
 
 B23 and T13 (commit 441c6e8)
 ----------------------------

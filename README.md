@@ -20,8 +20,9 @@ inside one partition copy. Both were fixed and rerun from those databases:
 the partition through the new ECO (B25) and the top from global placement
 with its response crossings ending at the near partition (T15, on B24's
 views) give SIGNOFF PASS, and flat timing passes with either partition.
-The top on B25's views and the run from an empty build of the current
-flow have not been made, so release 1.0 is not made. Open items are listed
+The top that the current flow builds on B25's views (T16) fails sign-off
+again on one slew, 321.3 ps of 320 at the input of a buffer that ends a
+held crossing, so release 1.0 is not made. Open items are listed
 below.
 
 ![tsa_top routed](doc/images/tsa_top_final.png)
@@ -46,6 +47,7 @@ as each row names.
 | tsa_band | B25 (b975e2d, B24's routed database through the ECO) | SIGNOFF PASS, 28 checks; `signoff run --release` PASS, 29 checks; hold +5.6 ps at FF |
 | tsa_top | T15 (T14's build from global placement with the crossing hook of 0962b5e, on B24's views) | SIGNOFF PASS, 29 checks; worst slew 311.3 ps |
 | flat timing | T15 with B24, and with B25 | PASS in all four runs each (hold at FF +0.2 ps and +4.7 ps) |
+| tsa_top | T16 (b975e2d, on B25's views) | SIGNOFF FAIL, 28 checks pass; electrical fails (321.3 ps at a landing buffer's input) |
 | tsa_band and tsa_top | B23 and T13 (441c6e8) | both SIGNOFF PASS; flat timing failed hold at the bin inputs (-7.5 ps at FF) |
 
 What closed in this pass:
@@ -73,8 +75,8 @@ What closed in this pass:
 | reference model and testbench (12 runs, 19 tests) | all pass on the RTL (CI) and on the synthesized and final netlists of B24 and T14 (gatesim) |
 | coverage, mutants | top 99.0% lines, 99.2% branches, mutants 93.3% and 95%; partition 98.7%, 98.9%, mutants 96.7% and 90% |
 | tsa_band back end | B24: SIGNOFF PASS, flat hold -0.4 ps; B25: SIGNOFF PASS, flat hold +4.7 ps |
-| tsa_top back end | T14: SIGNOFF FAIL on one slew (324 ps, at most 320); T15: SIGNOFF PASS |
-| release 1.0 | not made: the current flow has not been run from an empty build |
+| tsa_top back end | T14: SIGNOFF FAIL on one slew (324 ps, at most 320); T15: SIGNOFF PASS; T16: SIGNOFF FAIL on one slew (321.3 ps) |
+| release 1.0 | not made: the top of the current flow misses one slew by 1.3 ps, and the flow has not been run from an empty build |
 
 ### RTL changes after the freeze
 
@@ -206,10 +208,14 @@ reaches (none in all four runs).
 
 ## Open items and known weaknesses
 
-- The current flow (commit b975e2d) has not been run from an empty build.
-  Its partition is B25 and its top has not been built: T15 is the top on
-  B24's views, and the top on B25's views was stopped while routing. The
-  fixes of T14's two misses therefore stand on reruns of its databases.
+- The top of the current flow on B25's views (T16) fails electrical by
+  1.3 ps: 321.3 ps at `crossing_buffer664/A`, the BUFx4 that ends the held
+  response crossing of `rsp_data[98]` (signoff/pending). The held wire
+  runs about 180 um across the near partition, and its end slew varies
+  from 311 to 321 ps between routes. It has to become shorter or stronger
+  (for example a wider rule or a higher layer for those 66 nets only).
+- The current flow (commit b975e2d) has not been run from an empty build;
+  the fixes of T14's two misses stand on reruns of its databases.
 - The margins are thin: T15's worst slew is 311.3 ps of 320, at the
   input of a landing buffer at the end of a held crossing, and flat hold
   at FF is +0.2 ps with B24 and +4.7 ps with B25. Flat timing reads a
