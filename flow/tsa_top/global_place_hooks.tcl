@@ -33,6 +33,7 @@ proc after_global_placement {} {
     buffer_ports -buffer_cell [base_cell BUFx4]
     move_input_buffers
     split_partition_ties
+    create_ndr -name response_crossing -spacing [list M6 [expr {3 * [microns [[[ord::get_db_tech] findLayer M6] getSpacing]]}]]
     insert_crossing_buffers
 }
 
@@ -82,6 +83,7 @@ proc insert_crossing_buffers {} {
     set ::crossings 0
     set ::port_buffers_removed 0
     set ::landing_buffers 0
+    set ::spaced_crossings 0
     foreach inst $partitions {
         set box [$inst getBBox]
         if {[$box xMin] == $far_x} {
@@ -102,7 +104,7 @@ proc insert_crossing_buffers {} {
                 } elseif {[$iterm isOutputSignal] && [edge_of $iterm] eq "west"} {
                     # far partition back to the splitter, driven across from the channel beside it
                     [crossing_buffer $net [list $iterm] $far_x [pin_y $iterm] driver] setDoNotTouch 1
-                    hold_crossing [landing_buffer $net $near_x [pin_y $iterm]]
+                    space_crossing [hold_crossing [landing_buffer $net $near_x [pin_y $iterm]]]
                 }
             }
         } else {
@@ -124,7 +126,8 @@ proc insert_crossing_buffers {} {
         }
     }
     puts "crossings: $::crossings buffers, $::port_buffers_removed of them driving their output port and\
-        $::landing_buffers at the splitter's end of a response crossing"
+        $::landing_buffers at the splitter's end of a response crossing, $::spaced_crossings response crossings\
+        with a free M6 track on either side"
 }
 
 # The wire across a partition is held, so that repair puts no buffers on it: they could stand only in the
@@ -132,6 +135,16 @@ proc insert_crossing_buffers {} {
 # double width on M6 (run T9) left the estimate unchanged and slowed detailed routing three to five times.
 proc hold_crossing {net} {
     $net setDoNotTouch 1
+    return $net
+}
+
+# The held wire of a response crossing keeps a free M6 track on either side. In run T16 the wire of
+# rsp_data[98], 181 um from its BUFx12f to the landing buffer, had 46.5 fF at SS, 30.4 fF of it coupling
+# to neighbouring wires at minimum spacing, and reached 321.3 ps of slew at the landing buffer (cell
+# limit 320). A wider wire is not allowed on M6: its width table steps from 0.032 to 0.16 um.
+proc space_crossing {net} {
+    $net setNonDefaultRule [[ord::get_db_block] findNonDefaultRule response_crossing]
+    incr ::spaced_crossings
 }
 
 # A response crossing ends in a buffer in the channel west of the near partition, so that the held wire
