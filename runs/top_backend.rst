@@ -606,3 +606,59 @@ The partition branch of the tree is not stable after routing: its clock
 pins came out 41 to 46 ps faster than the tree stage's estimate in T13 and
 T15, and 11 to 16 ps slower in T14. The balance is exact only at the tree
 stage.
+
+Response crossings with a free track on either side (runs T16 and T17)
+----------------------------------------------------------------------
+
+T16 is the top of commit b975e2d on B25's final views, built in a copy of
+B24's build. It routed to 0 violations, its ECO had nothing to mend, and
+its sign-off failed on electrical alone, at the landing buffer of the
+response crossing of ``rsp_data[98]`` from ``u_band3``:
+
+::
+
+    fail slew/func/SS: 1 pins over; worst crossing_buffer664/A 0.3213 ns (at most 0.32)
+
+The extracted net (T16's final parasitics at SS) runs 181 um from its
+BUFx12f in the channel west of ``u_band3`` to the BUFx4 west of
+``u_band2``. Its wire has 4.44 kOhm and 46.5 fF, of which 30.4 fF is
+coupling to neighbouring nets and 16.1 fF to ground; the wire takes 104.4
+ps and the slew grows from 12.8 ps at the driver to 314.6 ps (falling) at
+the load. A stronger driver does not reach a slew that the wire's own RC
+sets, and M6 cannot be drawn wider: its width table steps from 0.032 um
+to 0.16 um, so the double-width rule of T9 (0.064 um) was not a legal
+width either. The coupling can go: commit d3b751b gives the 66 held
+response crossings a non-default rule with three times the M6 spacing
+(0.096 um), so that each keeps a free M6 track on either side.
+
+T17 is T16's build taken again from global placement with that rule
+(in the same copy of the build, so on B25's views, at the thread counts
+of the flow). The hook reported:
+
+::
+
+    crossings: 687 buffers, 201 of them driving their output port and 66 at the splitter's end of a response crossing, 66 response crossings with a free M6 track on either side
+
+Global route had no overflow. Detailed routing took 63 minutes at 8
+threads to 0 violations (7,038 violations after the first pass, 0 after
+the seventh), beside the partition's route of the run from an empty build
+at 8 threads. On the extracted wires the ECO found one slack under its
+margin, rst_n into ``u_band3`` at -2.6 ps in the path-delay group at SS
+(a feed-side held crossing; its slew at the partition pin was 309.9 ps,
+which lengthens the partition's setup on rst_n to 171.4 ps), upsized two
+cells of the reset synchronizer's output tree (+5.7 ps in its estimate)
+and routed all 20,025 signal nets again from their guides, 62 minutes to
+0 violations.
+
+On T17's final parasitics the slowest input of any crossing or landing
+buffer is 155.9 ps (``crossing_buffer177/A``); T16's landing buffers
+reached 321.3 ps. Setup at SS is +13.5 ps on rst_n into ``u_band3`` and
++129.3 ps in the core clock group, hold at FF +6.1 ps.
+
+T17's sign-off (``signoff run`` without recording, in T17's build) gave
+SIGNOFF PASS on 30 checks: setup at SS +129.3 ps in the functional mode,
+hold at FF +6.1 ps, shift setup +1,730.7 ps, IR 1.571%, 138.6 mW, a die of
+92,924 um², DRC 0, clock slew 56.5 ps at TT (limit 60) and a clock latency
+of 408.6 ps at SS. T17 was an experiment in a copy of an older build; its
+databases were on a machine that has since been replaced, and the release
+run B26 and T18 builds the same commit from an empty build folder.
