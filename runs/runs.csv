@@ -56,8 +56,8 @@ B19a,4d6278b (clean clone),tsa_band,global_route,3.3,0.0,9.9,0,,,,,partition res
 B19b,44878d8 (clean clone),tsa_band,global_route,-0.1,-0.1,9.8,0,,,,,cfg_* budget 390: cfg_valid into the table queue's entry clock gate (OR4x2 driving 21 fF across the partition) -0.1 ps and the write decode into setting gate 6 +3.2 ps; repair did not touch the clock-gate enable paths; stopped and rebuilt at 360 (B19)
 B19,33dda23 (clean clone; make signoff),tsa_band,finish,14.6,0.0,5.9,0,0,6472,44552,53.2,cfg_* 360 ps; global route +2.5/+9.9 (table queue strobe into its clock gate); detailed route 94.5 min at 8 threads to 0 violations; extracted +2.7/+5.9 so the ECO had nothing to mend; sign-off 24 pass; fail clocks (TT clock slew 67.7 ps at 10 table registers) electrical (4 pins 320.7 ps) structure (stale allowance)
 B20,c882b03 (branch table-queue-reg; empty build),tsa_band,finish,26.6,0.0,3.8,0,0,6518,44981,53.5,table write registered before the table queue; global route +4.8/+8.5 with the cfg inputs at +53.9; detailed route 97 min at 8 threads to 0 violations; extracted +5.6/+3.8 so no ECO; sign-off at 37a48a7: all checks pass but clocks (TT clock slew 79.4 ps at 4 table write registers) and record (not recorded)
-B21,48531de (branch band-b21; empty build),tsa_band,global_route,-10.5,-64.7,-33.1,0,,,,,B20 with clock leaves split again after repair at CTS and global route and 20% slew margin: the global-route split moved single pins off high tree nets (clk_regs and level 0) after hold repair, so hold -33.1 ps at SS; withdrawn, not routed
-T12,33dda23 (clean clone; make signoff) and e388ada (hand-off and sign-off),tsa_top,finish,33.9,0.0,7.9,0,0,,,,top on B19's final views; global route +114.4/+10.0; detailed route 55 min at 8 threads to 0 violations; extracted +33.9/+7.9 so no ECO; every port class inside its partition budget (far feeds 321 of 350 ps, cfg 336.5 of 360 ps)
+B21,48531de (branch band-b21; empty build),tsa_band,global_route,-10.5,-64.7,-33.1,0,,,,,"B20 with clock leaves split again after repair at CTS and global route and 20% slew margin: the global-route split moved single pins off high tree nets (clk_regs and level 0) after hold repair, so hold -33.1 ps at SS; withdrawn, not routed"
+T12,33dda23 (clean clone; make signoff) and e388ada (hand-off and sign-off),tsa_top,finish,33.9,0.0,7.9,0,0,,,,"top on B19's final views; global route +114.4/+10.0; detailed route 55 min at 8 threads to 0 violations; extracted +33.9/+7.9 so no ECO; every port class inside its partition budget (far feeds 321 of 350 ps, cfg 336.5 of 360 ps)"
 B22,d8f7f3e (branch band-b22; empty build),tsa_band,global_route,5.9,0.0,5.6,0,,,,,main's RTL with clock leaves over 60 um split after the tree and again after repair (leaves only); the tree stage on B20's placement gave 39.6 ps of clock slew at most; at global route the estimate still gave 91.4 ps at u_config.table_data[0] and 66.6 ps at a detector clock gate; stopped at the start of detailed routing at the end of this pass
 B23,441c6e8 (clean clone beside the lock; make signoff),tsa_band,finish,20.7,0.0,1.2,0,0,6523,45044,53.5,clock end pins beyond 40 um from their buffer moved to a copy of it (f157ba2); global route +7.9/+9.9 with TT clock slew 34.1 ps at most; detailed route 65 min at 8 threads to 0 violations; extracted +14.9/+1.2 so no ECO; sign-off PASS (28 checks) and --release PASS; TT clock slew 32.4 ps
 T13,441c6e8 (clean clone beside the lock; make signoff),tsa_top,finish,87.8,0.0,7.3,0,0,2513,18188,,top on B23's final views; global route +106.7/+9.4; detailed route 35 min at 8 threads to 0 violations; no ECO; sign-off PASS (29 checks); flat timing fails hold at the bin inputs (-7.2 ps SS and -7.5 ps FF) because the tree balance counted from the partitions' latest register and the routed partition branch was 45 ps faster than estimated; three port classes over their partition budgets at the final stage
@@ -65,5 +65,5 @@ B24,2b75635 (clean clone beside the lock; make signoff),tsa_band,finish,20.7,0.0
 T14,2b75635 (clean clone beside the lock; make signoff),tsa_top,finish,133.1,0.0,7.1,0,0,2492,17899,,tree balanced on the partitions' mean register latency (4450157): top registers 410.9 ps against partition registers 457.3 ps at the tree stage; global route +114.5/+10.0; detailed route 38 min to 0 violations; no ECO; every port class inside its partition budget; sign-off FAIL on electrical alone (324 ps at u_config._2714_/A2 at the end of a 202 um response crossing; limit 320); flat hold at the bin inputs +21.3 ps at SS
 B25,b975e2d (B24's routed database in a copy of its build),tsa_band,finish,14.0,0.0,5.6,0,0,6523,45046,53.5,ECO counts hold under its 5 ps margin (054bb43) and routes every net anew once it changed a cell (b975e2d): 2 hold buffers; all 45247 nets routed from their guides in 50 min at 8 threads to 0 violations; sign-off PASS (28 checks); TT clock slew 35.2 ps
 T15,2b75635 with the crossing hook of 0962b5e (T14's build from global placement),tsa_top,finish,132.5,0.0,5.5,0,0,2497,17954,,on B24's final views; each of the 66 response crossings ends in a BUFx4 west of the near partition; detailed route 47 min at 8 threads to 0 violations; no ECO; sign-off PASS (29 checks) with the worst slew 311.3 ps at a landing buffer; routed partition clock pins 161.0 to 167.4 ps against 206.3 to 206.7 estimated; flat timing PASS with B24 (hold +0.2 ps at FF) and with B25 (hold +4.7 ps at FF)
-T16,b975e2d (on B25's views in a copy of B24's build),tsa_top,finish,133.0,0.0,5.3,0,0,2499,,,top of the current flow from floorplan on B25's views; ECO saw 11 slews over 320 ps on held crossings and changed nothing; sign-off FAIL on electrical alone (321.3 ps at crossing_buffer664/A, a landing buffer's input at the end of a held response crossing); own checks not finished when work stopped
+T16,b975e2d (on B25's views in a copy of B24's build),tsa_top,finish,133.0,0.0,5.3,0,0,2499,,,"top of the current flow from floorplan on B25's views; ECO saw 11 slews over 320 ps on held crossings and changed nothing; sign-off FAIL on electrical alone (321.3 ps at crossing_buffer664/A, a landing buffer's input at the end of a held response crossing); own checks not finished when work stopped"
 T17,d3b751b (T16's build from global placement; on B25's views),tsa_top,finish,129.3,0.0,6.1,0,0,,,,66 response crossings with a non-default rule of 3x M6 spacing; detailed route 63 min at 8 threads to 0 violations; ECO upsized 2 cells of the reset tree for rst_n into u_band3 (-2.6 ps before) and routed all 20025 nets from their guides in 62 min to 0 violations; worst crossing or landing buffer input 155.9 ps (T16 321.3 ps); sign-off PASS (30 checks) without --record
