@@ -9,6 +9,107 @@ final views, writes the hand-off, signs off the top and runs the project's
 own checks. The only change in each clone is runs/signoff.csv, which
 ``--record`` writes. The latest run comes first.
 
+B26 and T18 (commit d3b751b)
+----------------------------
+
+The run started at 09:12:03 and ended at 11:51:24, 2 hours 39 minutes in
+all, on a replaced machine of 15 cores that ran each stage faster than
+the one of the earlier runs. HANDOFF_RUN named it B26/T18. Its partition
+figures equal those of B25 and its top figures those of T17, at the same
+thread counts.
+
+=================================  ===========  ==============================
+Step                               Ended at     Time
+=================================  ===========  ==============================
+partition synthesis to placement   09:16        4 min
+partition tree, global route       09:24        8 min
+partition detailed route           09:52        28 min at 8 threads
+partition ECO (2 hold buffers,     10:17        25 min
+every net routed from its guides)
+partition finish, views            10:19        2 min
+partition sign-off                 10:29        10 min, beside the top's build
+top synthesis to global route      10:24        5 min
+top detailed route                 10:55        31 min at 8 threads
+top ECO (2 cells of the reset      11:27        32 min
+tree upsized, every net routed)
+top finish, hand-off               11:28        1 min
+top sign-off                       11:44        16 min
+own checks                         11:51        7 min
+=================================  ===========  ==============================
+
+=========  ==============  =============================================
+Level      Verdict         Checks
+=========  ==============  =============================================
+tsa_band   SIGNOFF PASS    28 passed; frozen, antenna, rebuilt, levels,
+                           faults and record not applicable
+tsa_top    SIGNOFF FAIL    28 passed; electrical failed on its pending
+                           item alone; frozen, antenna, rebuilt, faults
+                           and record not applicable
+hand-off   HANDOFF PASS    24 files, the partition views the same as those
+                           the top was built on
+=========  ==============  =============================================
+
+Every electrical item of the top passed. The check failed because the
+commit still listed T16's slew miss as pending, and nothing failed under
+that row:
+
+::
+
+    fail nothing fails under the pending row tsa_top:electrical: remove the row
+    pass 0 pins over; worst crossing_buffer650/A 0.1298 ns (at most 0.32)
+
+``signoff run --release`` of the partition, on the same build with its
+own output folder, gave SIGNOFF PASS with 29 checks passed, record
+compared and passing.
+
+Commit 34b5984 empties signoff/pending and changes nothing else that a
+stage or sign-off reads besides that list. The top's sign-off was run
+again on this build at that commit, 14:19 to 14:40, with ``--record``
+(out build/signoff/tsa_top_rerun): SIGNOFF PASS, 29 checks passed, with
+the figures below. ``signoff run --release`` of the top beside it (out
+build/signoff/tsa_top_release) gave SIGNOFF PASS with 30 checks passed,
+record compared and passing. runs/signoff.csv holds B26 and this rerun.
+One ``make signoff`` from an empty build of 34b5984 has not been run, so
+release 1.0 is not tagged.
+
+==============================  =====================  =====================
+Figure                          tsa_band (B26)         tsa_top (T18)
+==============================  =====================  =====================
+setup slack, func SS            +14.0 ps               +129.3 ps
+hold slack, func FF             +5.6 ps                +6.1 ps
+setup slack, shift SS           +1,989.0 ps            +1,730.7 ps
+clock slew at TT, worst pin     35.2 ps (at most 60)   56.5 ps
+clock latency at SS             267.0 ps               408.6 ps
+worst data slew at SS           295.9 ps               190.4 ps; crossings
+                                                       129.8 ps
+IR drop                         0.181% (share 0.5%)    1.571% (share 2.5%)
+power at TT, workload           25.5 mW                138.6 mW
+die                             18,268 um²             92,924 um²
+                                (at most 18,300)       (at most 93,000)
+utilization                     53.5%
+placed cells                    45,046                 18,045
+synthesized cells               38,728                 10,905
+DRC                             0                      0
+line and branch coverage        98.7%, 98.9%           99.0%, 99.2%
+mutants, all and control        96.7%, 90%             93.3%, 95%
+==============================  =====================  =====================
+
+=================================  ======  ==================================================
+Own check                          Result  Figures
+=================================  ======  ==================================================
+scan shift, partition              PASS    4 chains, 5,552 flops
+scan shift, top                    PASS    8 chains, 24,352 flops
+four-state reset, RTL              PASS    3,774 cycles, no control output unknown
+four-state reset, netlists         PASS    the same on both synthesized netlists
+64x256                             PASS    none in 6 netlists
+flat timing                        PASS    func SS: setup +15.5 ps, hold +20.7 ps;
+                                           func FF: hold +4.7 ps; shift met at SS and FF
+physical                           PASS    partition 53.5%, SLVT 5.5%; top SLVT 3.1%
+IR sum                             PASS    1.752% (at most 3%)
+mutant proofs                      PASS    72 facts and cases proved (partition 6, 93
+                                           and 106, top 11)
+=================================  ======  ==================================================
+
 B24 and T14 (commit 2b75635)
 ----------------------------
 
@@ -102,8 +203,8 @@ the cells' limit as work, and commit 0962b5e ends each response crossing
 in a buffer at the near partition's edge. Release 1.0 was not made from
 this run.
 
-After B24 and T14
------------------
+After B24 and T14 (reruns of its databases)
+-------------------------------------------
 
 The two fixes were run from B24's and T14's databases, each in a copy of
 that build, and not from an empty build:

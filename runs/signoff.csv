@@ -21,16 +21,16 @@ tsa_top,bench_latency_cycles,76
 tsa_top,bench_loop_blocks,2
 tsa_top,bench_sustained_from_ns,968.2
 tsa_top,bench_sustained_to_ns,2770
-tsa_top,cell_area_um2,2497.32
+tsa_top,cell_area_um2,2505.78
 tsa_top,core_area_um2,91534.9
 tsa_top,die_area_um2,92924.3
 tsa_top,excepted_endpoints,8
 tsa_top,exceptions,5
-tsa_top,hold_slack_ns,0.005523
+tsa_top,hold_slack_ns,0.006121
 tsa_top,max_delays_ns,0.909
 tsa_top,period_ns,0.909
-tsa_top,power_mw,138.532
-tsa_top,setup_slack_ns,0.132462
+tsa_top,power_mw,138.625
+tsa_top,setup_slack_ns,0.129332
 tsa_top,synth_cells,10905
 tsa_top,timed_endpoints,13245
-tsa_top,wire_length_um,364719
+tsa_top,wire_length_um,368353

@@ -11,19 +11,18 @@ and four instances of the hardened band partition `tsa_band`. It is built in
 ASAP7 for a 1.1 GHz core clock on the SRAM release that withdraws the 64x256
 shape.
 
-**Not signed off from an empty build; no release yet.** In the latest
-run from an empty build (B24 and T14, one `make signoff` from a clean
-clone of commit 2b75635, 2 hours 44 minutes) `signoff run` gives SIGNOFF
-PASS at `tsa_band` and SIGNOFF FAIL at `tsa_top`, on one pin whose slew
-is 4 ps over the 320 ps limit, and flat timing misses hold by 0.4 ps
-inside one partition copy. Both were fixed and rerun from those databases:
-the partition through the new ECO (B25) and the top from global placement
-with its response crossings ending at the near partition (T15, on B24's
-views) give SIGNOFF PASS, and flat timing passes with either partition.
-The top that the current flow builds on B25's views (T16) fails sign-off
-again on one slew, 321.3 ps of 320 at the input of a buffer that ends a
-held crossing, so release 1.0 is not made. Open items are listed
-below.
+**Signed off at both levels on the run from an empty build of commit
+d3b751b; release 1.0 is not tagged.** One `make signoff` from a clean
+clone of d3b751b with an empty build folder (B26 and T18, 2 hours 39
+minutes, `runs/release.rst`) gave SIGNOFF PASS at `tsa_band` (and
+`signoff run --release` PASS) and HANDOFF PASS, and every own check
+passed. The top's sign-off failed on one item only: the commit still
+listed T16's slew miss as pending, and nothing failed under that row
+(every crossing under 130 ps of slew). Commit 34b5984 empties the list
+and changes nothing that a stage reads; on the same build at that commit
+`signoff run` of the top gives SIGNOFF PASS (29 checks) and `signoff run
+--release` SIGNOFF PASS (30 checks). A `make signoff` from an empty build
+of 34b5984 is the step left before the tag v1.0.
 
 ![tsa_top routed](doc/images/tsa_top_final.png)
 
@@ -33,50 +32,41 @@ splitter column with its 16 SRAMs on the west edge and the four partitions
 
 ## Status
 
-Figures come from the latest run from an empty build (`runs/release.rst`,
-`runs/runs.csv` rows B24 and T14) and from the reruns of its databases
-(rows B25 and T15, whose sign-off figures `runs/signoff.csv` holds),
-as each row names.
+Figures come from the run from an empty build of d3b751b (B26 and T18)
+and the top's sign-off rerun on that build at 34b5984, which
+`runs/signoff.csv` holds. The pictures, `doc/integration_figures.rst` and
+the banking note still come from the earlier runs they name (B25, T15,
+T14 and B24) and have not been made again from B26 and T18.
 
 | Level | Run | Verdict |
 |---|---|---|
-| tsa_band | B24 (2b75635) | SIGNOFF PASS, 28 checks pass; `signoff run --release` PASS, 29 checks |
-| tsa_top | T14 on B24 (2b75635) | SIGNOFF FAIL, 28 checks pass; electrical fails (324 ps of slew at `u_config._2714_/A2`, at most 320) |
-| hand-off | T14 and B24 | HANDOFF PASS, 24 files with a manifest naming run B24/T14 |
-| own checks | T14 and B24 | 8 of 9 pass; flat timing FAIL (hold -0.4 ps at FF inside `u_band2`) |
-| tsa_band | B25 (b975e2d, B24's routed database through the ECO) | SIGNOFF PASS, 28 checks; `signoff run --release` PASS, 29 checks; hold +5.6 ps at FF |
-| tsa_top | T15 (T14's build from global placement with the crossing hook of 0962b5e, on B24's views) | SIGNOFF PASS, 29 checks; worst slew 311.3 ps |
-| flat timing | T15 with B24, and with B25 | PASS in all four runs each (hold at FF +0.2 ps and +4.7 ps) |
-| tsa_top | T16 (b975e2d, on B25's views) | SIGNOFF FAIL, 28 checks pass; electrical fails (321.3 ps at a landing buffer's input) |
-| tsa_band and tsa_top | B23 and T13 (441c6e8) | both SIGNOFF PASS; flat timing failed hold at the bin inputs (-7.5 ps at FF) |
+| tsa_band | B26 (d3b751b, empty build) | SIGNOFF PASS, 28 checks; `signoff run --release` PASS, 29 checks |
+| tsa_top | T18 on B26 (d3b751b, empty build) | SIGNOFF FAIL on the stale pending row alone (28 checks pass, every electrical item passes) |
+| tsa_top | T18, sign-off rerun at 34b5984 | SIGNOFF PASS, 29 checks; `signoff run --release` PASS, 30 checks |
+| hand-off | B26/T18 | HANDOFF PASS, 24 files with a manifest |
+| own checks | B26 and T18 | 9 of 9 pass (flat timing: setup +15.5 ps at SS, hold +4.7 ps at FF) |
 
-What closed in this pass:
+| Figure | tsa_band (B26) | tsa_top (T18) |
+|---|---|---|
+| setup, func SS | +14.0 ps | +129.3 ps |
+| hold, func FF | +5.6 ps | +6.1 ps |
+| setup, shift SS | +1,989.0 ps | +1,730.7 ps |
+| worst data slew at SS (at most 320) | 295.9 ps | 190.4 ps; crossings 129.8 ps |
+| clock slew at TT (at most 60) | 35.2 ps | 56.5 ps |
+| IR drop | 0.181% (share 0.5%) | 1.571% (share 2.5%); sum 1.752% of 3% |
+| power at TT, workload | 25.5 mW | 138.6 mW |
+| die | 18,268 um² (at most 18,300), 53.5% | 92,924 um² (at most 93,000) |
+| placed cells | 45,046 | 18,045 |
+| coverage, mutants | 98.7%, 98.9%; 96.7%, 90% | 99.0%, 99.2%; 93.3%, 95% |
+| bench | 68 cycles a block, latency 76 cycles (at most 88), loop 2 blocks | the same |
 
-- The top's clock tree is balanced on the partitions' mean register
-  latency, which the partition's views write for each corner (commit
-  4450157). Flat timing holds the bin inputs at +21.3 ps at SS (T13: -7.2
-  ps), and every port class at the top lies inside its partition budget
-  at the final stage.
-- Partition mutant survivors 6 and 93 are proved equivalent for input
-  sequences with one reset at the start (`runs/mutant_survivors.rst`).
-- The ECO counts slack under its margins and slews over the cells' limit
-  as work (commit 054bb43) and routes every net anew once it has changed
-  a cell (commit b975e2d). On B24 it added two hold buffers and routed in
-  50 minutes (B25, hold +5.6 ps).
-- Each response crossing from a far partition ends in a buffer at the
-  near partition's edge (commit 0962b5e). T15's worst slew is 311.3 ps
-  (T14: 324 ps at one pin, over the 320 ps limit).
+What closed in this pass: the 66 held response crossings keep a free M6
+track on either side (commit d3b751b); T16's landing buffer input of
+321.3 ps fell to 155.9 ps in T17 and the worst crossing input is 129.8 ps
+in T18. signoff/pending is empty.
 
-| Item | State |
-|---|---|
-| specification, plan, review tables | `doc/interface.rst`, `doc/plan.rst`, `doc/design_review.rst` (R1 to R12, S1 to S5, P1 to P5) |
-| banking note, integration notes | `doc/banking.rst`, `doc/integration.rst` with `doc/integration_figures.rst` (T14 and B24) |
-| RTL of both levels, full size | COEF_WIDTH 10; changed after the freeze of 4140b70 for review items P3 and P5 and run B19 (commits 1a24012 and c882b03) |
-| reference model and testbench (12 runs, 19 tests) | all pass on the RTL (CI) and on the synthesized and final netlists of B24 and T14 (gatesim) |
-| coverage, mutants | top 99.0% lines, 99.2% branches, mutants 93.3% and 95%; partition 98.7%, 98.9%, mutants 96.7% and 90% |
-| tsa_band back end | B24: SIGNOFF PASS, flat hold -0.4 ps; B25: SIGNOFF PASS, flat hold +4.7 ps |
-| tsa_top back end | T14: SIGNOFF FAIL on one slew (324 ps, at most 320); T15: SIGNOFF PASS; T16: SIGNOFF FAIL on one slew (321.3 ps) |
-| release 1.0 | not made: the top of the current flow misses one slew by 1.3 ps, and the flow has not been run from an empty build |
+The tables below, from "RTL changes" on, still give the figures of the
+runs they name.
 
 ### RTL changes after the freeze
 
@@ -208,14 +198,11 @@ reaches (none in all four runs).
 
 ## Open items and known weaknesses
 
-- The top of the current flow on B25's views (T16) fails electrical by
-  1.3 ps: 321.3 ps at `crossing_buffer664/A`, the BUFx4 that ends the held
-  response crossing of `rsp_data[98]` (signoff/pending). The held wire
-  runs about 180 um across the near partition, and its end slew varies
-  from 311 to 321 ps between routes. It has to become shorter or stronger
-  (for example a wider rule or a higher layer for those 66 nets only).
-- The current flow (commit b975e2d) has not been run from an empty build;
-  the fixes of T14's two misses stand on reruns of its databases.
+- Release 1.0 is not tagged: the top's PASS stands on a sign-off rerun
+  at 34b5984 on the build of d3b751b, not on one `make signoff` from an
+  empty build of the tagged commit.
+- The pictures, the integration figures and the banking note name T14,
+  T15, B24 and B25, not B26 and T18.
 - The margins are thin: T15's worst slew is 311.3 ps of 320, at the
   input of a landing buffer at the end of a held crossing, and flat hold
   at FF is +0.2 ps with B24 and +4.7 ps with B25. Flat timing reads a
