@@ -67,3 +67,5 @@ B25,b975e2d (B24's routed database in a copy of its build),tsa_band,finish,14.0,
 T15,2b75635 with the crossing hook of 0962b5e (T14's build from global placement),tsa_top,finish,132.5,0.0,5.5,0,0,2497,17954,,on B24's final views; each of the 66 response crossings ends in a BUFx4 west of the near partition; detailed route 47 min at 8 threads to 0 violations; no ECO; sign-off PASS (29 checks) with the worst slew 311.3 ps at a landing buffer; routed partition clock pins 161.0 to 167.4 ps against 206.3 to 206.7 estimated; flat timing PASS with B24 (hold +0.2 ps at FF) and with B25 (hold +4.7 ps at FF)
 T16,b975e2d (on B25's views in a copy of B24's build),tsa_top,finish,133.0,0.0,5.3,0,0,2499,,,"top of the current flow from floorplan on B25's views; ECO saw 11 slews over 320 ps on held crossings and changed nothing; sign-off FAIL on electrical alone (321.3 ps at crossing_buffer664/A, a landing buffer's input at the end of a held response crossing); own checks not finished when work stopped"
 T17,d3b751b (T16's build from global placement; on B25's views),tsa_top,finish,129.3,0.0,6.1,0,0,,,,66 response crossings with a non-default rule of 3x M6 spacing; detailed route 63 min at 8 threads to 0 violations; ECO upsized 2 cells of the reset tree for rst_n into u_band3 (-2.6 ps before) and routed all 20025 nets from their guides in 62 min to 0 violations; worst crossing or landing buffer input 155.9 ps (T16 321.3 ps); sign-off PASS (30 checks) without --record
+B26,d3b751b (clean clone; make signoff from an empty build),tsa_band,finish,14.0,0.0,5.6,0,0,6523,45046,53.5,"same figures as B25; detailed route 28 min at 8 threads; ECO 2 hold buffers and every net routed from its guides in 25 min; sign-off PASS (28 checks), --release PASS (29)"
+T18,d3b751b (clean clone; make signoff from an empty build) and 34b5984 (sign-off rerun),tsa_top,finish,129.3,0.0,6.1,0,0,2506,18045,,"same figures as T17; sign-off FAIL at d3b751b on the stale pending row alone; at 34b5984 on the same build SIGNOFF PASS (29) and --release PASS (30); worst crossing input 129.8 ps; own checks 9 of 9 (flat hold +4.7 ps at FF)"
