@@ -9,6 +9,115 @@ final views, writes the hand-off, signs off the top and runs the project's
 own checks. The only change in each clone is runs/signoff.csv, which
 ``--record`` writes. The latest run comes first.
 
+B27 and T19 (commit ef10198), release 1.0
+-----------------------------------------
+
+The release run. Commit ef10198 holds the flow of d3b751b with
+signoff/pending empty (34b5984) and the records of B26 and T18; no file
+that a stage or sign-off reads differs from 34b5984. The run started at
+17:02:09 and ended at 21:45:46, 3 hours 44 minutes in all, on a replaced machine of 15
+cores that ran each stage at about the speed of the machine of B24 and
+T14, slower than that of B26 and T18. HANDOFF_RUN named it B27/T19. Its
+figures equal those of B26 and T18, and its partition picture is the
+same file as B26's, at the same thread counts.
+
+=================================  ===========  ==============================
+Step                               Ended at     Time
+=================================  ===========  ==============================
+partition synthesis to placement   17:09        6 min
+partition tree, global route       17:26        17 min
+partition detailed route           18:13        47 min at 8 threads
+partition ECO (2 hold buffers,     18:58        45 min
+every net routed from its guides)
+partition finish, views            19:02        4 min
+partition sign-off                 19:19        17 min, beside the top's build
+top synthesis to global route      19:11        9 min
+top detailed route                 20:05        53 min at 8 threads
+top ECO (2 cells of the reset      20:59        55 min
+tree upsized, every net routed)
+top finish, hand-off               21:04        5 min
+top sign-off                       21:33        29 min
+own checks                         21:46        13 min
+=================================  ===========  ==============================
+
+=========  ==============  =============================================
+Level      Verdict         Checks
+=========  ==============  =============================================
+tsa_band   SIGNOFF PASS    28 passed; frozen, antenna, rebuilt, levels,
+                           faults and record not applicable
+tsa_top    SIGNOFF PASS    29 passed; frozen, antenna, rebuilt, faults
+                           and record not applicable
+hand-off   HANDOFF PASS    24 files, the partition views the same as those
+                           the top was built on
+=========  ==============  =============================================
+
+``--record`` wrote runs/signoff.csv with the same content as the commit
+holds (the figures of B26 and of T18's rerun), so the clone stayed
+without local changes and the hand-off manifest names commit ef10198
+alone.
+
+``signoff run --release`` on the same build, each level with its own
+output folder: the partition (out build/signoff/tsa_band_release, 19:19
+to 19:36, beside the top's detailed route) gave SIGNOFF PASS with 29
+checks passed, record compared and passing; the top (out
+build/signoff/tsa_top_release, from 21:33, beside the own checks) gave
+SIGNOFF PASS with 30 checks passed, record compared and passing (ended
+22:03).
+
+==============================  =====================  =====================
+Figure                          tsa_band (B27)         tsa_top (T19)
+==============================  =====================  =====================
+setup slack, func SS            +14.0 ps               +129.3 ps
+hold slack, func FF             +5.6 ps                +6.1 ps
+setup slack, shift SS           +1,989.0 ps            +1,730.7 ps
+clock slew at TT, worst pin     35.2 ps (at most 60)   56.5 ps
+clock latency at SS             267.0 ps               408.6 ps
+worst data slew at SS           295.9 ps               190.4 ps
+worst data slew at TT           272.9 ps               129.8 ps, a crossing
+                                                       buffer input
+IR drop                         0.181% (share 0.5%)    1.571% (share 2.5%)
+power at TT, workload           25.5 mW                138.6 mW
+die                             18,268 um²             92,924 um²
+                                (at most 18,300)       (at most 93,000)
+utilization                     53.5%
+placed cells                    45,046                 18,045
+synthesized cells               38,728                 10,905
+DRC                             0                      0
+line and branch coverage        98.7%, 98.9%           99.0%, 99.2%
+mutants, all and control        96.7%, 90%             93.3%, 95%
+bench, RTL and gatesim          68, 76, 2              68, 76, 2
+==============================  =====================  =====================
+
+The bench row gives bench_block_cycles, bench_latency_cycles and
+bench_loop_blocks; sign-off's gatesim printed the same three figures on
+the final netlist of each level.
+
+=================================  ======  ==================================================
+Own check                          Result  Figures
+=================================  ======  ==================================================
+scan shift, partition              PASS    4 chains, 5,552 flops
+scan shift, top                    PASS    8 chains, 24,352 flops
+four-state reset, RTL              PASS    3,774 cycles, no control output unknown
+four-state reset, netlists         PASS    the same on both synthesized netlists
+64x256                             PASS    none in 6 netlists
+flat timing                        PASS    func SS: setup +15.5 ps, hold +20.7 ps;
+                                           func FF: hold +4.7 ps; shift SS: setup
+                                           +1,647.4 ps; shift FF: hold +4.7 ps
+physical                           PASS    partition 53.5%, SLVT 5.5%; top SLVT 3.1%,
+                                           channels 6.0 um
+IR sum                             PASS    1.752% (at most 3%)
+mutant proofs                      PASS    72 facts and cases proved (partition 6, 93
+                                           and 106, top 11)
+=================================  ======  ==================================================
+
+The flow's final report of T19 has eleven pins over 320 ps of slew at
+the ends of the top's long M6 wires (up to 403.9 ps at
+``u_band1/feed_x[39]``, and 393.9 ps at the output port ``band2_y[16]``),
+which sign-off does not judge (README, open items). Its final budget
+report puts cfg into ``u_band1`` (396.0 of 360 ps) and reply_data into
+``u_band0`` (218.9 of 200 ps) over their partition budgets, as in T15;
+sign-off and flat timing pass.
+
 B26 and T18 (commit d3b751b)
 ----------------------------
 

@@ -69,3 +69,5 @@ T16,b975e2d (on B25's views in a copy of B24's build),tsa_top,finish,133.0,0.0,5
 T17,d3b751b (T16's build from global placement; on B25's views),tsa_top,finish,129.3,0.0,6.1,0,0,,,,66 response crossings with a non-default rule of 3x M6 spacing; detailed route 63 min at 8 threads to 0 violations; ECO upsized 2 cells of the reset tree for rst_n into u_band3 (-2.6 ps before) and routed all 20025 nets from their guides in 62 min to 0 violations; worst crossing or landing buffer input 155.9 ps (T16 321.3 ps); sign-off PASS (30 checks) without --record
 B26,d3b751b (clean clone; make signoff from an empty build),tsa_band,finish,14.0,0.0,5.6,0,0,6523,45046,53.5,"same figures as B25; detailed route 28 min at 8 threads; ECO 2 hold buffers and every net routed from its guides in 25 min; sign-off PASS (28 checks), --release PASS (29)"
 T18,d3b751b (clean clone; make signoff from an empty build) and 34b5984 (sign-off rerun),tsa_top,finish,129.3,0.0,6.1,0,0,2506,18045,,"same figures as T17; sign-off FAIL at d3b751b on the stale pending row alone; at 34b5984 on the same build SIGNOFF PASS (29) and --release PASS (30); worst crossing input 129.8 ps; own checks 9 of 9 (flat hold +4.7 ps at FF)"
+B27,ef10198 (release 1.0; clean clone; make signoff from an empty build),tsa_band,finish,14.0,0.0,5.6,0,0,6523,45046,53.5,"release run; same figures and picture as B26; detailed route 47 min at 8 threads; ECO 2 hold buffers and every net routed from its guides in 45 min; sign-off PASS (28 checks), --release PASS (29)"
+T19,ef10198 (release 1.0; clean clone; make signoff from an empty build),tsa_top,finish,129.3,0.0,6.1,0,0,2506,18045,,"release run; same figures as T18; detailed route 53 min at 8 threads; ECO upsized 2 reset-tree cells and routed all 20025 nets in 55 min; sign-off PASS (29 checks); worst crossing input 129.8 ps at TT; 11 pins over 320 ps in the flow's report (ports and partition pins, not judged by sign-off)"

@@ -11,62 +11,52 @@ and four instances of the hardened band partition `tsa_band`. It is built in
 ASAP7 for a 1.1 GHz core clock on the SRAM release that withdraws the 64x256
 shape.
 
-**Signed off at both levels on the run from an empty build of commit
-d3b751b; release 1.0 is not tagged.** One `make signoff` from a clean
-clone of d3b751b with an empty build folder (B26 and T18, 2 hours 39
-minutes, `runs/release.rst`) gave SIGNOFF PASS at `tsa_band` (and
-`signoff run --release` PASS) and HANDOFF PASS, and every own check
-passed. The top's sign-off failed on one item only: the commit still
-listed T16's slew miss as pending, and nothing failed under that row
-(every crossing under 130 ps of slew). Commit 34b5984 empties the list
-and changes nothing that a stage reads; on the same build at that commit
-`signoff run` of the top gives SIGNOFF PASS (29 checks) and `signoff run
---release` SIGNOFF PASS (30 checks). A `make signoff` from an empty build
-of 34b5984 is the step left before the tag v1.0.
+**Release 1.0 is commit ef10198 (tag v1.0), signed off at both levels.**
+One `make signoff` from a clean clone of ef10198 with an empty build
+folder (B27 and T19, 3 hours 44 minutes, `runs/release.rst`) gave SIGNOFF PASS at
+`tsa_band` and at `tsa_top`, HANDOFF PASS, and every own check passed;
+`signoff run --release` on the same build gave SIGNOFF PASS at both
+levels. signoff/pending is empty. Commits after ef10198 change only
+documents and run records.
 
 ![tsa_top routed](doc/images/tsa_top_final.png)
 
-The routed top of run T15, drawn by the flow from its final layout: the
+The routed top of run T19, drawn by the flow from its final layout: the
 splitter column with its 16 SRAMs on the west edge and the four partitions
-(run B24) as blocks, under the M6 and M7 straps of the grid.
+(run B27) as blocks, under the M6 and M7 straps of the grid.
 
 ## Status
 
-Figures come from the run from an empty build of d3b751b (B26 and T18)
-and the top's sign-off rerun on that build at 34b5984, which
-`runs/signoff.csv` holds. The pictures, `doc/integration_figures.rst` and
-the banking note still come from the earlier runs they name (B25, T15,
-T14 and B24) and have not been made again from B26 and T18.
+Figures come from the release run (B27 and T19, commit ef10198), which
+`runs/signoff.csv` holds. The pictures, `doc/integration_figures.rst`
+and the banking note's counts and bench lines come from the same run.
 
 | Level | Run | Verdict |
 |---|---|---|
-| tsa_band | B26 (d3b751b, empty build) | SIGNOFF PASS, 28 checks; `signoff run --release` PASS, 29 checks |
-| tsa_top | T18 on B26 (d3b751b, empty build) | SIGNOFF FAIL on the stale pending row alone (28 checks pass, every electrical item passes) |
-| tsa_top | T18, sign-off rerun at 34b5984 | SIGNOFF PASS, 29 checks; `signoff run --release` PASS, 30 checks |
-| hand-off | B26/T18 | HANDOFF PASS, 24 files with a manifest |
-| own checks | B26 and T18 | 9 of 9 pass (flat timing: setup +15.5 ps at SS, hold +4.7 ps at FF) |
+| tsa_band | B27 (ef10198, empty build) | SIGNOFF PASS, 28 checks; `signoff run --release` PASS, 29 checks |
+| tsa_top | T19 on B27 (ef10198, empty build) | SIGNOFF PASS, 29 checks; `signoff run --release` PASS, 30 checks |
+| hand-off | B27/T19 | HANDOFF PASS, 24 files with a manifest; the partition views the same files as those the top was built on |
+| own checks | B27 and T19 | 9 of 9 pass (flat timing: setup +15.5 ps at SS, hold +4.7 ps at FF) |
 
-| Figure | tsa_band (B26) | tsa_top (T18) |
+| Figure | tsa_band (B27) | tsa_top (T19) |
 |---|---|---|
 | setup, func SS | +14.0 ps | +129.3 ps |
 | hold, func FF | +5.6 ps | +6.1 ps |
 | setup, shift SS | +1,989.0 ps | +1,730.7 ps |
-| worst data slew at SS (at most 320) | 295.9 ps | 190.4 ps; crossings 129.8 ps |
+| worst data slew (at most 320) | 295.9 ps at SS | 190.4 ps at SS; 129.8 ps at TT, at a crossing buffer input |
 | clock slew at TT (at most 60) | 35.2 ps | 56.5 ps |
+| clock latency at SS | 267.0 ps | 408.6 ps |
 | IR drop | 0.181% (share 0.5%) | 1.571% (share 2.5%); sum 1.752% of 3% |
 | power at TT, workload | 25.5 mW | 138.6 mW |
 | die | 18,268 um² (at most 18,300), 53.5% | 92,924 um² (at most 93,000) |
 | placed cells | 45,046 | 18,045 |
+| synthesized cells | 38,728 | 10,905 |
+| DRC | 0 | 0 |
 | coverage, mutants | 98.7%, 98.9%; 96.7%, 90% | 99.0%, 99.2%; 93.3%, 95% |
-| bench | 68 cycles a block, latency 76 cycles (at most 88), loop 2 blocks | the same |
+| bench (RTL and gatesim) | 68 cycles a block, latency 76 cycles (at most 88), loop 2 blocks | the same |
 
-What closed in this pass: the 66 held response crossings keep a free M6
-track on either side (commit d3b751b); T16's landing buffer input of
-321.3 ps fell to 155.9 ps in T17 and the worst crossing input is 129.8 ps
-in T18. signoff/pending is empty.
-
-The tables below, from "RTL changes" on, still give the figures of the
-runs they name.
+Pending rows: none. The known weaknesses that sign-off does not judge
+are listed under "Open items and known weaknesses".
 
 ### RTL changes after the freeze
 
@@ -77,28 +67,29 @@ registered, run B19's table queue path).
 
 ## Targets and measured results
 
-Bench figures come from every CI run and from the gatesim runs of B24 and
-T14. Layout figures come from the runs named in the last column.
+Bench figures come from every CI run and from sign-off's gatesim on the
+final netlists of the release run (B27 and T19). Layout figures come from
+the same run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core clock | 1.1 GHz at SS, 0.63 V, 100 C | 909 ps in every SDC | |
-| throughput | one block per polarization every 68 cycles | 68 cycles (bench_block_cycles) | bench on the RTL; gatesim on the final netlists of B24 and T14 |
-| latency at zero delay | at most 88 cycles | 76 cycles (bench_latency_cycles) | bench on the RTL; gatesim on the final netlists of B24 and T14 |
-| loop delay | error of block n used by block n+2 at the latest | 2 blocks (bench_loop_blocks) | bench on the RTL; gatesim on B24 and T14 |
+| throughput | one block per polarization every 68 cycles | 68 cycles (bench_block_cycles) | bench on the RTL; gatesim on the final netlists of B27 and T19 |
+| latency at zero delay | at most 88 cycles | 76 cycles (bench_latency_cycles) | bench on the RTL; gatesim on the final netlists of B27 and T19 |
+| loop delay | error of block n used by block n+2 at the latest | 2 blocks (bench_loop_blocks) | bench on the RTL; gatesim on the final netlists of B27 and T19 |
 | loop after a delay wrap | one skip or stuff per sample of drift | 1, 1, 2 and 2 flags for drifts of +1, -1, +2 and -2 samples (wrap_track) | bench |
-| no 64x256 instance | none in any netlist | none in the synthesized, final and hand-off netlists of both levels | CI, B24, T14 |
-| partition setup and hold slack | 0 at SS and FF after routing | setup +20.7 ps at SS, hold +1.2 ps at FF (B24); +14.0 ps and +5.6 ps (B25) | B24 and B25 sign-off |
-| top setup and hold slack | 0 after routing | setup +133.1 ps at SS, hold +7.1 ps at FF, shift met (T14); +132.5 ps and +5.5 ps (T15) | T14 and T15 sign-off |
-| flat setup and hold slack | 0 after routing | T14 with B24: setup +21.1 ps at SS, hold -0.4 ps at FF inside `u_band2` (FAIL); T15 with B25: setup +15.1 ps at SS, hold +4.7 ps at FF (PASS) | make check-flat-sta |
-| slew | at most 320 ps (cells' limit, sign-off) | partition 302.5 ps (B24), 295.9 ps (B25); top 324 ps at one pin (T14, FAIL), 311.3 ps (T15) | sign-off |
-| clock slew | at most 60 ps at TT (sign-off) | partition 32.4 ps, top 48.7 ps | B24, T14 sign-off |
-| partition cells | about 27,000 (estimate) | 38,728 synthesized, 45,044 placed with taps and repair | B24 |
-| SLVT share | at most 25% of cells | 5.5% of the partition's cells, 3.1% of the top's | B24, T14, make check-physical |
-| partition utilization | 54% on the final layout (53% to 55%) | 53.5%, core 173.124 x 102.060 um, die 18,268 um² (at most 18,300) | B24 |
-| outline | about twice as wide as tall, die at most 93,000 um² | die 428.598 x 216.810 um (1.98, 92,924 um²), channels 6.0 um | T14 |
-| IR drop | 3% per rail (2.5% top, 0.5% partition) | top 1.571%, partition 0.181%, sum 1.752% | T14 and B24 sign-off, make check-ir-sum |
-| power | | 138.5 mW for the block, 25.5 mW per partition | T14, B24 |
+| no 64x256 instance | none in any netlist | none in the synthesized, final and hand-off netlists of both levels | CI, B27/T19 own checks |
+| partition setup and hold slack | 0 at SS and FF after routing | setup +14.0 ps at SS, hold +5.6 ps at FF | B27 sign-off |
+| top setup and hold slack | 0 after routing | setup +129.3 ps at SS, hold +6.1 ps at FF, shift setup +1,730.7 ps | T19 sign-off |
+| flat setup and hold slack | 0 after routing | setup +15.5 ps at SS, hold +4.7 ps at FF (func and shift), both netlists with each copy's SPEF | make check-flat-sta on B27 and T19 |
+| slew | at most 320 ps (cells' limit, sign-off) | partition 295.9 ps; top 190.4 ps | B27 and T19 sign-off |
+| clock slew | at most 60 ps at TT (sign-off) | partition 35.2 ps, top 56.5 ps | B27 and T19 sign-off |
+| partition cells | about 27,000 (estimate) | 38,728 synthesized, 45,046 placed with taps and repair | B27 |
+| SLVT share | at most 25% of cells | 5.5% of the partition's cells, 3.1% of the top's | B27 and T19, make check-physical |
+| partition utilization | 54% on the final layout (53% to 55%) | 53.5%, core 173.124 x 102.060 um, die 18,268 um² (at most 18,300) | B27 |
+| outline | about twice as wide as tall, die at most 93,000 um² | die 428.598 x 216.810 um (1.98, 92,924 um²), channels 6.0 um | T19 |
+| IR drop | 3% per rail (2.5% top, 0.5% partition) | top 1.571%, partition 0.181%, sum 1.752% | B27 and T19 sign-off, make check-ir-sum |
+| power | | 138.6 mW for the block, 25.5 mW per partition (TT, workload) | B27 and T19 sign-off |
 | SRAM macros | 24 in the 64x256 plan | 48 (16 at the top, 8 per partition) | |
 
 The partition is larger than the plan's estimate of 27,000 cells, so its
@@ -108,7 +99,7 @@ one routed (runs B12 to B17 in `runs/band_backend.rst`).
 
 ![tsa_band routed](doc/images/tsa_band_final.png)
 
-The routed partition of run B25: band buffer SRAM pairs in the west
+The routed partition of run B27: band buffer SRAM pairs in the west
 corners and table pairs in the east corners, each pair facing a logic
 channel.
 
@@ -175,8 +166,8 @@ cannot run, and is seen to fail on its bad input in `tests/cases/` by
 | SLVT share, utilization (R11), outline, pin sides, channels and M7 reservation (R12) | `scripts/check_physical.tcl` | `physical_bad.tcl` |
 | top IR drop from the bumps plus the partition's drop (R10) | `scripts/check_ir_sum.py` | `ir_*_report.json` |
 
-On the layouts of B24 and T14 (`make signoff-checks` in the run from an
-empty build of commit 2b75635):
+On the layouts of B27 and T19 (`make signoff-checks` in the release
+run, commit ef10198):
 
 | Check | Result |
 |---|---|
@@ -185,9 +176,9 @@ empty build of commit 2b75635):
 | four-state reset, RTL and both synthesized netlists | PASS, 3,774 cycles, no control output unknown after reset |
 | 64x256 | PASS, none in 6 netlists (synthesized, final and hand-off of both levels) |
 | physical | PASS: partition 53.5% (53% to 55%), SLVT 5.5% of cells; top SLVT 3.1%, outline, pin sides, channels 6.0 um, M7 one track in three free |
-| mutant proofs | PROVED for partition mutant 106 and top mutant 11 (`scripts/mutant_equiv.py`, on the RTL); partition survivors 6 and 93 proved after the run (commit 69059b3, 72 facts and cases in 128 s), with reset only at the start |
-| flat timing | FAIL at FF in both modes: hold -0.4 ps at `u_band2/u_tables.g_table[3].u_sram.u_macro/addr_in[4]`; PASS at SS (setup +21.1 ps, hold +21.3 ps) |
+| flat timing | PASS: func SS setup +15.5 ps, hold +20.7 ps; func FF hold +4.7 ps; shift SS setup +1,647.4 ps, shift FF hold +4.7 ps |
 | IR sum | PASS, 1.752% (top 1.571%, partition 0.181%, at most 3%) |
+| mutant proofs | PASS, 72 facts and cases proved: partition survivors 6, 93 and 106 and top survivor 11 (`scripts/mutant_equiv.py`, on the RTL), 6 and 93 for sequences with one reset at the start |
 
 Flat timing reads each mode's SDC unchanged. OpenSTA drops the rising
 edge of an ICG whose SE pin is held at 1 (the kit's Liberty gives the
@@ -198,35 +189,29 @@ reaches (none in all four runs).
 
 ## Open items and known weaknesses
 
-- Release 1.0 is not tagged: the top's PASS stands on a sign-off rerun
-  at 34b5984 on the build of d3b751b, not on one `make signoff` from an
-  empty build of the tagged commit.
-- The pictures, the integration figures and the banking note name T14,
-  T15, B24 and B25, not B26 and T18.
-- The margins are thin: T15's worst slew is 311.3 ps of 320, at the
-  input of a landing buffer at the end of a held crossing, and flat hold
-  at FF is +0.2 ps with B24 and +4.7 ps with B25. Flat timing reads a
-  partition's hold 1.2 to 1.6 ps worse than the partition alone.
+- The margins are thin: the partition's hold at FF is +5.6 ps and flat
+  hold at FF is +4.7 ps, 0.9 ps under the partition alone (1.2 to 1.6 ps
+  under it in earlier runs).
 - The routed branch to the partition clock pins does not keep the tree
-  stage's estimate: 41 to 46 ps faster in T13 and T15, 11 to 16 ps slower
-  in T14. The final budget report of T15 puts cfg into `u_band1` (378.6
-  of 360 ps) and reply into `u_band0` (207.2 of 200 ps) over their
-  partition budgets on its reference; flat setup passes.
-- Six pins on the top's held crossings (partition feed and configuration
-  inputs and `band0_y` outputs) are over 320 ps of slew in the flow's own
-  report (up to 356 ps at `u_band1/feed_y[48]`). Sign-off does not judge
-  those pins against that limit, and the partition budgets include their
-  delay.
-- `signoff run --release` of the top has not passed on a run from an
-  empty build: T13's failed its record check only (its clone's
-  runs/signoff.csv was reset while it ran), and T14's sign-off failed.
+  stage's estimate (41 to 46 ps faster in T13 and T15, 11 to 16 ps slower
+  in T14). The final budget report of T19 puts cfg into `u_band1` (396.0
+  of 360 ps) and reply_data into `u_band0` (218.9 of 200 ps) over their
+  partition budgets on its reference; sign-off and flat setup pass.
+- Eleven pins at the ends of the top's long M6 wires are over 320 ps of
+  slew in the flow's final report of T19: partition feed and
+  configuration inputs of `u_band1` and `u_band3` (up to 403.9 ps at
+  `u_band1/feed_x[39]`) and four output ports, `band2_y[16]` 393.9 ps,
+  `band2_y[3]` 391.6 ps, `band0_y[47]` 350.5 ps and `band0_y[16]`
+  348.9 ps, with the 5 fF load of the SDC. Sign-off judges cell pins
+  against their Liberty limits, and neither a partition view's pin nor a
+  port carries one, so it does not judge these; the partition budgets
+  include their delay. A chip that receives `band0_y` or `band2_y` must
+  allow for that slew (doc/integration.rst).
 - The top's hand-off Liberty has min_clock_tree_path above
   max_clock_tree_path at every corner (the partition's views have them the
   right way round); the cause was not traced.
 - The top's VSS M9 straps leave a 16.2 um gap (x 61.28 to 77.48 um) where
   the dense straps over the splitter meet the sparse ones; IR passes.
-- The hand-off manifest of a run from an empty build names its commit as
-  having local changes (the runs/signoff.csv that `--record` wrote).
 - The ECO's route with the kept wires did not converge on T11 and B18.
 - In the partition's mutant draw survivor 106 and in the top's survivor
   11 are proved equivalent (11 under an invariant that is itself argued,
