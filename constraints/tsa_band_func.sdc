@@ -10,6 +10,9 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# slew limit of the cells, on every pin, ports and partition pins included
+set_max_transition 320 [current_design]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -3,6 +3,8 @@ kit = "asap7"
 cells = 54000
 
 [timing]
+# maximum transition at every pin of the level, its ports and the pins of partition views included; each mode's SDC sets it
+max_slew_ns = 0.32
 max_delay_ns = 0.909
 
 [[timing.clock]]

@@ -33,7 +33,7 @@ proc after_global_placement {} {
     buffer_ports -buffer_cell [base_cell BUFx4]
     move_input_buffers
     split_partition_ties
-    create_ndr -name response_crossing -spacing [list M6 [expr {3 * [microns [[[ord::get_db_tech] findLayer M6] getSpacing]]}]]
+    create_ndr -name crossing -spacing [list M6 [expr {3 * [microns [[[ord::get_db_tech] findLayer M6] getSpacing]]}]]
     insert_crossing_buffers
 }
 
@@ -100,7 +100,7 @@ proc insert_crossing_buffers {} {
                             lappend loads $other
                         }
                     }
-                    hold_crossing [crossing_buffer $net $loads $near_x [pin_y $iterm] loads]
+                    space_crossing [hold_crossing [crossing_buffer $net $loads $near_x [pin_y $iterm] loads]]
                 } elseif {[$iterm isOutputSignal] && [edge_of $iterm] eq "west"} {
                     # far partition back to the splitter, driven across from the channel beside it
                     [crossing_buffer $net [list $iterm] $far_x [pin_y $iterm] driver] setDoNotTouch 1
@@ -118,15 +118,17 @@ proc insert_crossing_buffers {} {
                     }
                 }
                 if {$beyond} {
-                    # west column to the east edge, across the far partition of the row
+                    # west column to the east edge, across the far partition of the row, level with the port
                     crossing_buffer $net [list $iterm] $far_x [pin_y $iterm] driver
-                    hold_crossing [remove_port_buffer $net]
+                    set buffer [[ord::get_db_block] findInst crossing_buffer$::crossings]
+                    set port_net [space_crossing [hold_crossing [remove_port_buffer $net]]]
+                    level_with_port $buffer $port_net
                 }
             }
         }
     }
     puts "crossings: $::crossings buffers, $::port_buffers_removed of them driving their output port and\
-        $::landing_buffers at the splitter's end of a response crossing, $::spaced_crossings response crossings\
+        $::landing_buffers at the splitter's end of a response crossing, $::spaced_crossings held wires\
         with a free M6 track on either side"
 }
 
@@ -138,13 +140,30 @@ proc hold_crossing {net} {
     return $net
 }
 
-# The held wire of a response crossing keeps a free M6 track on either side. In run T16 the wire of
-# rsp_data[98], 181 um from its BUFx12f to the landing buffer, had 46.5 fF at SS, 30.4 fF of it coupling
-# to neighbouring wires at minimum spacing, and reached 321.3 ps of slew at the landing buffer (cell
-# limit 320). A wider wire is not allowed on M6: its width table steps from 0.032 to 0.16 um.
+# Every held wire keeps a free M6 track on either side. In run T16 the wire of rsp_data[98], 181 um
+# from its BUFx12f to the landing buffer, had 46.5 fF at SS, 30.4 fF of it coupling to neighbouring
+# wires at minimum spacing, and reached 321.3 ps of slew at the landing buffer (cell limit 320). In T19
+# the feed and output crossings, still at minimum spacing, had up to 50.5 fF of coupling in 58.3 fF
+# and reached 403.9 ps at the far pin. A wider wire is not allowed on M6: its width table steps from
+# 0.032 to 0.16 um.
 proc space_crossing {net} {
-    $net setNonDefaultRule [[ord::get_db_block] findNonDefaultRule response_crossing]
+    $net setNonDefaultRule [[ord::get_db_block] findNonDefaultRule crossing]
     incr ::spaced_crossings
+    return $net
+}
+
+# The buffer of an output crossing stands level with its port, so that the held wire runs straight
+# along one M6 track. Level with the partition pin, the wire had to climb to the port over the far
+# partition, where only M7 runs north and south, and the router took three of them round through the
+# channel on M4 instead (up to 393.9 ps at band2_y[16] in run T19).
+proc level_with_port {buffer net} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] != 1} {
+        error "crossings: [$net getName] drives [llength $bterms] ports"
+    }
+    set pin [[lindex $bterms 0] getBBox]
+    set y [expr {([$pin yMin] + [$pin yMax] - [[$buffer getMaster] getHeight]) / 2}]
+    $buffer setLocation [lindex [$buffer getLocation] 0] $y
 }
 
 # A response crossing ends in a buffer in the channel west of the near partition, so that the held wire
