@@ -9,6 +9,7 @@ name it. An undecided, failed or timed-out part is NOT PROVED.
 import json
 import os
 import re
+import shutil
 import signal
 import subprocess
 import sys
@@ -260,6 +261,11 @@ def prove(case, facts, proved, out):
     return ok
 
 
+def stop(message):
+    print("mutant_equiv: FAIL, cannot run: %s" % message)
+    sys.exit(2)
+
+
 def main():
     args = sys.argv[1:]
     out = os.path.join(ROOT, "build", "mutant_equiv")
@@ -267,19 +273,33 @@ def main():
         out = os.path.abspath(args[1])
         args = args[2:]
     cases_file = args[0] if args else os.path.join(ROOT, "tests", "cases", "mutant_equiv.json")
-    with open(cases_file) as handle:
-        loaded = json.load(handle)
+    try:
+        with open(cases_file) as handle:
+            loaded = json.load(handle)
+    except (OSError, ValueError) as error:
+        stop("cannot read %s: %s" % (cases_file, error))
     if isinstance(loaded, list):
         loaded = {"facts": [], "cases": loaded}
+    for tool in ["yosys"] + (["sby"] if any(f.get("engine") == "pdr" for f in loaded["facts"]) else []):
+        if shutil.which(tool) is None:
+            stop("%s is not on the path" % tool)
 
     facts = {fact["name"]: fact for fact in loaded["facts"]}
     proved = {}
     for fact in loaded["facts"]:
         proved[fact["name"]] = prove_fact(fact, facts, proved, out)
     results = list(proved.values()) + [prove(case, facts, proved, out) for case in loaded["cases"]]
-    print("mutant_equiv: %d of %d facts and cases not proved" % (results.count(False), len(results)))
-    sys.exit(0 if results and all(results) else 1)
+    if not results:
+        stop("%s holds no facts or cases" % cases_file)
+    if not all(results):
+        print("mutant_equiv: FAIL, %d of %d facts and cases not proved" % (results.count(False), len(results)))
+        sys.exit(1)
+    print("mutant_equiv: PASS, %d facts and cases proved" % len(results))
 
 
 if __name__ == "__main__":
-    main()
+    # a malformed entry or a missing source stops the script, which must still end on its verdict
+    try:
+        main()
+    except Exception as error:
+        stop("%s: %s" % (type(error).__name__, error))

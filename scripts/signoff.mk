@@ -131,9 +131,12 @@ signoff-selftest: platform
 	expect 64x256-missing 2 "is missing or empty" \
 	    scripts/check_no_64x256.sh tests/cases/scan_shift_bad.v $(CHECKS_DIR)/no_such_netlist.v || failed=1; \
 	expect handoff 0 "rejected as expected" $(MAKE) --no-print-directory handoff-selftest || failed=1; \
-	expect mutant-equiv 1 "mutant_equiv: 8 of 11 facts and cases not proved" \
+	expect mutant-equiv 1 "mutant_equiv: FAIL, 8 of 11 facts and cases not proved" \
 	    python3 scripts/mutant_equiv.py --out $(CHECKS_DIR)/mutant_equiv_selftest \
 	    tests/cases/mutant_equiv_bad.json || failed=1; \
+	expect mutant-equiv-missing 2 "mutant_equiv: FAIL, cannot run" \
+	    python3 scripts/mutant_equiv.py --out $(CHECKS_DIR)/mutant_equiv_selftest \
+	    $(CHECKS_DIR)/no_such_cases.json || failed=1; \
 	if $(MAKE) --no-print-directory physical-selftest > $(CHECKS_DIR)/selftest_physical.log 2>&1; then \
 	    echo "pass selftest physical: flat timing, physical and IR sum checks rejected their bad inputs"; \
 	else \
