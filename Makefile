@@ -22,7 +22,7 @@ build/platform/asap7/.built: build/platform/asap7.key
 	touch $@
 
 # partition stages: band-synth, band-floorplan, band-pdn, band-global-place, band-place, band-cts,
-# band-global-route, band-route, band-eco and band-finish
+# band-global-route, band-route, band-eco and band-finish; band-picture redraws the final picture alone
 band: band-finish
 
 band-%: platform FORCE

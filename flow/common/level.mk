@@ -45,7 +45,7 @@ SESSION_FILES = flow/common/session.tcl flow/common/platform.tcl flow/$(LEVEL)/s
 SESSION_SETTINGS = DESIGN_NAME MACROS VT_LIST DONT_USE_CELLS SDC_FILE FREE_PORTS THREADS
 REPORT_FILES = flow/common/floorplan.tcl flow/common/report.tcl
 
-.PHONY: synth floorplan pdn global-place place cts global-route route finish eco views ci FORCE
+.PHONY: synth floorplan pdn global-place place cts global-route route finish eco picture views ci FORCE
 synth: $(STAGE_DIR)/synth.v
 floorplan: $(STAGE_DIR)/floorplan.odb
 pdn: $(STAGE_DIR)/pdn.odb
@@ -152,10 +152,10 @@ $(STAGE_DIR)/eco.key $(STAGE_DIR)/eco.odb $(STAGE_DIR)/finish.key $(STAGE_DIR)/f
     $(STAGE_DIR)/views/views.key $(STAGE_DIR)/views/$(DESIGN_NAME).lef: private BLOCK_VIEW_DIR = $(FINAL_BLOCK_VIEW_DIR)
 endif
 
-# fill, final database, netlist, parasitics, layout and picture
+# fill, final database, netlist, parasitics and layout
 $(STAGE_DIR)/finish.key: $(STAGE_DIR)/eco.key FORCE
 	@$(call KEY,$(SESSION_SETTINGS) SPEF_CORNERS BLOCK_GDS) $@ $< $(SESSION_FILES) \
-	    flow/common/finish.tcl flow/common/clock.tcl $(REPORT_FILES) flow/common/gds.py flow/common/layout_image.py $(BLOCK_GDS)
+	    flow/common/finish.tcl flow/common/clock.tcl $(REPORT_FILES) flow/common/gds.py $(BLOCK_GDS)
 
 $(STAGE_DIR)/final.odb: $(STAGE_DIR)/finish.key $(STAGE_DIR)/eco.odb
 	$(OPENROAD) flow/common/finish.tcl 2>&1 | tee $(STAGE_DIR)/finish.log
@@ -163,8 +163,22 @@ $(STAGE_DIR)/final.odb: $(STAGE_DIR)/finish.key $(STAGE_DIR)/eco.odb
 $(STAGE_DIR)/final.gds: $(STAGE_DIR)/final.odb
 	DEF=$(STAGE_DIR)/final.def GDS=$@ $(KLAYOUT) -r flow/common/gds.py 2>&1 | tee $(STAGE_DIR)/gds.log
 
-$(STAGE_DIR)/final.png: $(STAGE_DIR)/final.gds
-	GDS=$< PNG=$@ klayout -b -r flow/common/layout_image.py
+# floorplan picture of the final database, with its own key so that a change to the drawing reruns only
+# the drawing
+draw_picture = PICTURE_DB=$(1) BOXES=$(STAGE_DIR)/picture_boxes.txt $(OPENROAD) flow/common/picture.tcl && \
+    BOXES=$(STAGE_DIR)/picture_boxes.txt PNG=$(2) klayout -b -r flow/common/picture.py
+
+$(STAGE_DIR)/picture.key: $(STAGE_DIR)/final.odb FORCE
+	@$(call KEY,BLOCKS) $@ $< flow/common/picture.tcl flow/common/picture.py
+
+$(STAGE_DIR)/final.png: $(STAGE_DIR)/picture.key
+	$(call draw_picture,$(STAGE_DIR)/final.odb,$@)
+
+# redraws from PICTURE_DB alone, whatever built it, and runs no stage before it
+PICTURE_DB ?= $(STAGE_DIR)/final.odb
+PICTURE_PNG ?= $(STAGE_DIR)/final.png
+picture: FORCE
+	$(call draw_picture,$(PICTURE_DB),$(PICTURE_PNG))
 
 # timing and abstract views for the level above, one session a corner
 VIEWS_DIR ?= $(STAGE_DIR)/views

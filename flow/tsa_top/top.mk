@@ -23,6 +23,11 @@ top-eco top-finish top-views: band-views
 top-synth: platform FORCE
 	$(TOP_MAKE) synth
 
+# the final top's picture, redrawn from build/tsa_top/final.odb or PICTURE_DB
+.PHONY: top-picture
+top-picture: FORCE
+	$(TOP_MAKE) picture
+
 # stages with timing reports also get the top's share of the partition's port budgets, for every
 # database up to theirs
 budget_stages_place = place
