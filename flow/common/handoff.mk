@@ -5,7 +5,8 @@ HANDOFF_RUN ?= unnamed
 
 .PHONY: handoff handoff-band handoff-top handoff-selftest
 
-# layout, abstract, timing views, routed netlist, parasitics and mode constraints of each level, the
+# layout, abstract, timing views with pin limits, routed netlist, parasitics and mode constraints of each
+# level, the
 # technology setup script, and a manifest with the commit and run
 handoff: handoff-band handoff-top
 	cp scripts/setup_platform.sh scripts/strip_liberty_power.py $(HANDOFF_DIR)/
@@ -37,7 +38,7 @@ define copy_views
 	cp $(2)/final.v $(HANDOFF_DIR)/$(1)/$(1).v
 	cp $(3)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).lef
 	for corner in $(HANDOFF_CORNERS); do \
-	    cp $(3)/$(1)_$$corner.lib $(HANDOFF_DIR)/$(1)/$(1)_$$corner.lib; \
+	    cp $(3)/handoff/$(1)_$$corner.lib $(HANDOFF_DIR)/$(1)/$(1)_$$corner.lib; \
 	    cp $(2)/final_$$corner.spef $(HANDOFF_DIR)/$(1)/$(1)_$$corner.spef; \
 	done
 	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF_DIR)/$(1)/
