@@ -59,7 +59,7 @@ endif
 include scripts/signoff_physical.mk
 
 # the project's checks, each with its own log; a failed one does not stop the others
-SIGNOFF_CHECKS = scan-band scan-top reset-x reset-x-netlist 64x256-all flat-sta physical ir-sum mutant-equiv
+SIGNOFF_CHECKS = scan-band scan-top reset-x reset-x-netlist 64x256-all flat-sta physical ir-sum mutant-equiv handoff
 
 signoff-checks:
 	@mkdir -p $(CHECKS_DIR)
@@ -76,6 +76,10 @@ signoff-checks:
 	done; \
 	echo "signoff-checks: $$failed of $(words $(SIGNOFF_CHECKS)) failed, logs in $(CHECKS_DIR)"; \
 	[[ $$failed == 0 ]]
+
+# the hand-off on its own against sign-off's port slacks
+.PHONY: check-handoff
+check-handoff: handoff-check
 
 # scan shift through every chain
 check-scan-band: $(STAGE_NETLISTS) platform
@@ -131,6 +135,7 @@ signoff-selftest: platform
 	expect 64x256-missing 2 "is missing or empty" \
 	    scripts/check_no_64x256.sh tests/cases/scan_shift_bad.v $(CHECKS_DIR)/no_such_netlist.v || failed=1; \
 	expect handoff 0 "rejected as expected" $(MAKE) --no-print-directory handoff-selftest || failed=1; \
+	expect handoff-check 0 "rejected as expected" $(MAKE) --no-print-directory handoff-check-selftest || failed=1; \
 	expect mutant-equiv 1 "mutant_equiv: 8 of 11 facts and cases not proved" \
 	    python3 scripts/mutant_equiv.py --out $(CHECKS_DIR)/mutant_equiv_selftest \
 	    tests/cases/mutant_equiv_bad.json || failed=1; \

@@ -197,3 +197,29 @@ ci: $(STAGE_DIR)/global_place.odb
 	        echo "CI: $$sdc names objects that match nothing"; exit 1; \
 	    fi; \
 	done
+
+# stand-alone constraints for the hand-off, one file for each mode and corner, with the port budgets
+# counted from the register that the mode's SDC takes for the mean clock arrival on the final database
+HANDOFF_SDC_DIR = $(STAGE_DIR)/handoff_sdc
+HANDOFF_SDC_INPUTS = $(STAGE_DIR)/final.odb $(foreach corner,$(SPEF_CORNERS),$(STAGE_DIR)/final_$(corner).spef)
+.PHONY: handoff-sdc
+handoff-sdc: $(HANDOFF_SDC_DIR)/handoff_sdc.done
+
+$(HANDOFF_SDC_DIR)/handoff_sdc.key: FORCE
+	@for input in $(HANDOFF_SDC_INPUTS); do \
+	    if [[ ! -f $$input ]]; then echo "no $$input: run the $(LEVEL) flow to the end first"; exit 1; fi; \
+	done
+	@$(call KEY,DESIGN_NAME MACROS VT_LIST MODE_SDC_FILES SPEF_CORNERS) $@ $(HANDOFF_SDC_INPUTS) $(MODE_SDC_FILES) \
+	    $(BLOCK_VIEWS) flow/common/handoff_sdc.tcl flow/common/seq_liberty.tcl flow/common/session.tcl \
+	    flow/common/platform.tcl $(PLATFORM_KEY)
+
+$(HANDOFF_SDC_DIR)/handoff_sdc.done: $(HANDOFF_SDC_DIR)/handoff_sdc.key
+	rm -f $(HANDOFF_SDC_DIR)/*.sdc
+	for sdc in $(MODE_SDC_FILES); do \
+	    for corner in $(SPEF_CORNERS); do \
+	        output=$(HANDOFF_SDC_DIR)/$$(basename $$sdc .sdc)_$$corner.sdc; \
+	        MODE_SDC=$$sdc HANDOFF_CORNER=$$corner HANDOFF_SDC=$$output $(OPENROAD) flow/common/handoff_sdc.tcl 2>&1 \
+	            | tee $${output%.sdc}.log; \
+	    done; \
+	done
+	touch $@
