@@ -431,6 +431,13 @@ def read_sdc(path):
             "load": float(load.group(1))}
 
 
+def read_mode_sdc(build, manifest, level, mode):
+    found = [read_sdc(handoff_file(build, manifest, level, f"{level}_{mode}_{suffix}.sdc")) for _, suffix in CORNERS]
+    if any(sdc != found[0] for sdc in found[1:]):
+        raise FigureError(f"the {mode} SDCs of {level} differ in their clock or output load between corners")
+    return found[0]
+
+
 # sign-off reports
 
 def read_report(build, level, manifest):
@@ -551,7 +558,7 @@ def read_scan(build, name, level):
 def run_section(run, manifest):
     built = f"commit {manifest['commit'][:12]}" + (" with local changes" if manifest["local"] else "")
     return [f"The figures of this note come from the hand-off views and sign-off reports of run {run}, "
-            f"built from {built}."]
+            f"with the hand-off written at {built}."]
 
 
 def outline_section(build, views, reports):
@@ -846,7 +853,7 @@ def generate(build, label):
             "lef": read_lef(handoff_file(build, manifest, level, f"{level}.lef"), level),
             "lib": {corner: liberty_cell(handoff_file(build, manifest, level, f"{level}_{suffix}.lib"), level)
                     for corner, suffix in CORNERS},
-            "sdc": {mode: read_sdc(handoff_file(build, manifest, level, f"{level}_{mode}.sdc")) for mode in MODES},
+            "sdc": {mode: read_mode_sdc(build, manifest, level, mode) for mode in MODES},
         }
     reports = {level: read_report(build, level, manifest) for level in LEVELS}
 

@@ -17,7 +17,9 @@ for level in tsa_top tsa_band; do
         inputs+=("handoff/$level/${level}_$corner.lib")
     done
     for mode in func shift; do
-        inputs+=("handoff/$level/${level}_$mode.sdc")
+        for corner in slow typical fast; do
+            inputs+=("handoff/$level/${level}_${mode}_$corner.sdc")
+        done
     done
 done
 
