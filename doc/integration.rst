@@ -84,8 +84,10 @@ reset           rst_n                         at most 909 ps to the reset  input
 
 Each delay is counted from the clock edge at the block's registers, not at
 the clk pin. The SDC refers it to the register whose clock arrival is
-nearest the mean arrival of all registers of the block at every corner
-(given under Clock). A launching chip register whose clock arrives later
+nearest the mean arrival of all registers of the block (given under
+Clock), by ``-reference_pin`` on that register's clock pin. The register
+differs between corners, so the hand-off has one SDC for each mode and
+corner. A launching chip register whose clock arrives later
 than that mean, or a capturing one whose clock arrives earlier, loses the
 difference from its budget. Inputs are taken as driven by a
 ``BUFx2_ASAP7_75t_R`` and outputs as loaded by 5 fF. Cell and wire delays
@@ -119,9 +121,11 @@ Insertion delay, from sign-off and from the hand-off Liberty:
    :end-before: .. end clock
 
 The mean register clock arrival is the reference of the port budgets. The
-Liberty clock tree paths are those that the timing model writer gives, and
-they must be checked against the mean arrival before the chip's tree is
-balanced on them.
+Liberty clock tree paths of the top give the earliest and the latest clock
+sink of the whole block. The earliest is an SRAM clock pin of the splitter,
+and the latest is a register inside a partition, whose own tree the
+partition view's clock tree path adds to the top's wire to the partition
+clock pin. Both are written without on-chip variation.
 
 .. include:: integration_figures.rst
    :start-after: .. begin outputs
@@ -144,8 +148,23 @@ A negative setup means that the data may arrive after the clock edge at the
 pin. The views are written with scan_en and test_mode free of the case
 analysis and their setup cut at the core clock, since sign-off times it at
 the shift clock, so these two carry hold arcs only. rst_n carries no hold
-arc, because its hold check is cut. The views carry no transition or
-capacitance limit on any pin.
+arc, because its hold check is cut.
+
+Every signal pin of the hand-off Liberty carries the limits of the cells
+on its net inside the block, and those of the SDC where it sets any:
+
+===================  =====================================================
+Attribute            Value
+===================  =====================================================
+``max_transition``   every input and output, the tightest limit of the
+                     cells on the pin's net (320 ps, the kit's limit)
+``max_capacitance``  every output, the Liberty limit of the driving port
+                     buffer less the capacitance of the net inside the
+                     block at that corner
+===================  =====================================================
+
+The supply pins VDD and VSS appear in the views as inputs without timing
+or limits.
 
 Reset
 -----
@@ -282,9 +301,12 @@ parasitics         ``tsa_top_slow.spef``,           one extraction, copied  none
                    ``_typical.spef``,               to all three
                    ``_fast.spef``, and the same
                    for ``tsa_band``
-constraints        ``tsa_top_func.sdc``,            as in each view         functional, scan
-                   ``tsa_top_shift.sdc``, and the                           shift
-                   same for ``tsa_band``
+constraints        ``tsa_top_func_slow.sdc``,       SS, TT and FF, one      functional, scan
+                   ``_func_typical.sdc``,           file each               shift
+                   ``_func_fast.sdc``,
+                   ``tsa_top_shift_slow.sdc`` and
+                   so on, and the same for
+                   ``tsa_band``
 technology         ``setup_platform.sh``,           none                    none
                    ``strip_liberty_power.py``
 manifest           ``manifest.txt``                 none                    none
@@ -295,7 +317,44 @@ parasitics, one corner per session, from the functional SDC without its
 input driving cell. No view models scan shift, so shift timing at the chip
 is done with the netlists, the parasitics and the shift SDCs. The kit has
 one set of extraction rules, so the three parasitics files of a level are
-the same extraction.
+the same extraction. The top is built and signed off on the partition's
+views without the pin limits, and the manifest checks that the handed-off
+partition Liberty is that view once its limit lines are taken out.
+
+The SDCs stand alone. ``flow/common/handoff_sdc.tcl`` writes them from the
+project's mode constraints on the final database, one session for each
+mode and corner, and names itself in their first line. In place of the
+sign-off helper that the project's constraints call, each budget is the
+same number with ``-reference_pin`` on the register clock pin that the
+helper picks in that session, which is the one that sign-off picked. The
+SDCs also set the clocks propagated. They read no file and name no path.
+
+To time a level from the hand-off alone, a session reads:
+
+- the kit's cell Liberty at the corner for LVT, RVT and SLVT, of the
+  releases SEQ 220123, AO 211120, INVBUF 220122, OA 211120 and SIMPLE
+  211120, and the views of ``fakeram7_128x64`` and ``fakeram7_256x32``,
+  all from the run-time platform that ``setup_platform.sh`` makes from the
+  kit
+- for the top, the partition's Liberty at the same corner
+- the level's netlist, its parasitics and the SDC of the mode and corner
+
+with on-chip variation and with recovery, removal and clock gating checks
+on. OpenSTA needs the SEQ views without the condition ``(ENA) + (!ENA *
+SE)`` on the clock gates' CLK to GCLK arc. In scan shift SE is held at 1,
+the condition is then always true, and OpenSTA disables the arc that
+carries the rising edge, so that no gated register is clocked. Sign-off
+reads the same copies.
+
+``make handoff-check`` does this in plain OpenSTA (``sta``) on a copy of
+``build/handoff`` in a temporary folder, for both levels, both modes and
+the three corners. Every file that a session reads lies inside the copy,
+except the kit's views that the copy's ``setup_platform.sh`` links into it.
+It compares the slack of every path that starts at an input or ends at an
+output with sign-off's record of the same level, mode and corner, endpoint
+by endpoint, and passes when every path is in both and no slack differs by
+more than 0.5 ps. It is one of the project's own checks of ``make
+signoff``.
 
 Partition views
 ~~~~~~~~~~~~~~~
