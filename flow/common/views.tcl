@@ -139,70 +139,73 @@ puts "views: [file tail $view] from $source, $kept clock tree path groups kept, 
 # The hand-off view is this view with the limits of each signal pin: max_transition from the cells on
 # the pin's net and the SDC, and on outputs max_capacitance, the driver's limit less the load that the
 # net already has inside. The level above is built on the view without them.
-set_load 0 [all_outputs]
-set_cmd_units -time ps -capacitance fF
-set limits {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} continue
-    set port [$bterm getName]
-    set direction [string tolower [$bterm getIoType]]
-    set net [$bterm getNet]
-    if {$net eq "NULL" || $direction ni {input output}} {
-        error "views: port $port ($direction) has no net to take limits from"
-    }
-    sta::redirect_string_begin
-    report_check_types -max_slew -max_capacitance -net [get_nets [$net getName]] -verbose -max_count 1000000 -digits 3
-    set report [sta::redirect_string_end]
-    set slews {}
-    set loads {}
-    foreach line [split $report \n] {
-        if {[regexp {^max slew\s+([0-9.]+)$} $line -> limit]} {
-            lappend slews $limit
-        } elseif {[regexp {^max capacitance\s+([0-9.]+)$} $line -> limit]} {
-            set driver $limit
-        } elseif {[regexp {^capacitance\s+([0-9.]+)$} $line -> load]} {
-            lappend loads [expr {$driver - $load}]
+# Placed views have ideal clocks, whose nets OpenSTA does not check, and are never handed off.
+if {$::clock_tree_built} {
+    set_load 0 [all_outputs]
+    set_cmd_units -time ps -capacitance fF
+    set limits {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set port [$bterm getName]
+        set direction [string tolower [$bterm getIoType]]
+        set net [$bterm getNet]
+        if {$net eq "NULL" || $direction ni {input output}} {
+            error "views: port $port ($direction) has no net to take limits from"
         }
-    }
-    if {![llength $slews] || ($direction eq "output" && ![llength $loads])} {
-        error "views: no limits for $port in:\n$report"
-    }
-    set entry [list max_transition [tcl::mathfunc::min {*}$slews]]
-    if {$direction eq "output"} {
-        lappend entry max_capacitance [tcl::mathfunc::min {*}$loads]
-    }
-    dict set limits $port $entry
-}
-
-set source_lib [open $view]
-set text [read $source_lib]
-close $source_lib
-if {![regexp {time_unit\s*:\s*"1ps"} $text] || ![regexp {capacitive_load_unit\s*\(1,\s*fF\)} $text]} {
-    error "views: [file tail $view] is not in ps and fF"
-}
-file mkdir $::env(VIEWS_DIR)/handoff
-set target_lib [open $::env(VIEWS_DIR)/handoff/[file tail $view] w]
-set pin ""
-set written 0
-foreach line [split [string trimright $text \n] \n] {
-    puts $target_lib $line
-    if {[regexp {^(\s*)pin\("([^"]+)"\)\s*\{$} $line -> indent pin]} continue
-    if {$pin ne "" && [regexp {^\s*capacitance\s*:} $line]} {
-        if {[dict exists $limits $pin]} {
-            dict for {attribute value} [dict get $limits $pin] {
-                puts $target_lib [format "%s  %s : %.3f;" $indent $attribute $value]
+        sta::redirect_string_begin
+        report_check_types -max_slew -max_capacitance -net [get_nets [$net getName]] -verbose -max_count 1000000 -digits 3
+        set report [sta::redirect_string_end]
+        set slews {}
+        set loads {}
+        foreach line [split $report \n] {
+            if {[regexp {^max slew\s+([0-9.]+)$} $line -> limit]} {
+                lappend slews $limit
+            } elseif {[regexp {^max capacitance\s+([0-9.]+)$} $line -> limit]} {
+                set driver $limit
+            } elseif {[regexp {^capacitance\s+([0-9.]+)$} $line -> load]} {
+                lappend loads [expr {$driver - $load}]
             }
-            dict unset limits $pin
-            incr written
         }
-        set pin ""
+        if {![llength $slews] || ($direction eq "output" && ![llength $loads])} {
+            error "views: no limits for $port in:\n$report"
+        }
+        set entry [list max_transition [tcl::mathfunc::min {*}$slews]]
+        if {$direction eq "output"} {
+            lappend entry max_capacitance [tcl::mathfunc::min {*}$loads]
+        }
+        dict set limits $port $entry
     }
+
+    set source_lib [open $view]
+    set text [read $source_lib]
+    close $source_lib
+    if {![regexp {time_unit\s*:\s*"1ps"} $text] || ![regexp {capacitive_load_unit\s*\(1,\s*fF\)} $text]} {
+        error "views: [file tail $view] is not in ps and fF"
+    }
+    file mkdir $::env(VIEWS_DIR)/handoff
+    set target_lib [open $::env(VIEWS_DIR)/handoff/[file tail $view] w]
+    set pin ""
+    set written 0
+    foreach line [split [string trimright $text \n] \n] {
+        puts $target_lib $line
+        if {[regexp {^(\s*)pin\("([^"]+)"\)\s*\{$} $line -> indent pin]} continue
+        if {$pin ne "" && [regexp {^\s*capacitance\s*:} $line]} {
+            if {[dict exists $limits $pin]} {
+                dict for {attribute value} [dict get $limits $pin] {
+                    puts $target_lib [format "%s  %s : %.3f;" $indent $attribute $value]
+                }
+                dict unset limits $pin
+                incr written
+            }
+            set pin ""
+        }
+    }
+    close $target_lib
+    if {[dict size $limits]} {
+        error "views: no pin group for [dict keys $limits] in [file tail $view]"
+    }
+    puts "views: handoff/[file tail $view] with the limits of $written pins"
 }
-close $target_lib
-if {[dict size $limits]} {
-    error "views: no pin group for [dict keys $limits] in [file tail $view]"
-}
-puts "views: handoff/[file tail $view] with the limits of $written pins"
 
 # The reserved M7 tracks are obstructions only to keep the router off them. The LEF has to show them
 # free, so they go from this session's copy, and the shapes are written as drawn.
