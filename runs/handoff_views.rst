@@ -199,12 +199,17 @@ What was run and what was not
 
 Run on the copied build of B27/T19: ``make handoff HANDOFF_RUN=B27/T19``
 (views of both levels, the top's four budget reports, the twelve SDCs and
-the manifest, HANDOFF PASS with 32 files), ``make handoff-check`` (PASS),
-``make handoff-check-selftest`` and ``make signoff-selftest``, and
-``scripts/integration_figures.py`` with its self-test. Before the first
+the manifest, HANDOFF PASS with 32 files, the last time at commit
+db59dd8), ``make handoff-check`` (PASS), ``make handoff-check-selftest``
+and ``make signoff-selftest`` (every case as expected), the self-test of
+``scripts/integration_figures.py``, and the generator itself, which wrote
+``doc/integration_figures.rst`` from that hand-off. Before the first
 ``make handoff`` the stage keys of both levels were recomputed and found
 unchanged, and the partition views were written to a scratch folder and
-compared with the release files.
+compared with the release files. After each ``make handoff`` the partition
+views and the stage keys were again the same. The placed views of the
+partition, which CI writes for the top, were written once in a scratch
+folder.
 
 Not run: no stage of either level, no ``signoff run`` (the comparison uses
 the records of the release run), no flat timing and no other own check. The
