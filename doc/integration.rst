@@ -323,11 +323,13 @@ partition Liberty is that view once its limit lines are taken out.
 
 The SDCs stand alone. ``flow/common/handoff_sdc.tcl`` writes them from the
 project's mode constraints on the final database, one session for each
-mode and corner, and names itself in their first line. In place of the
-sign-off helper that the project's constraints call, each budget is the
-same number with ``-reference_pin`` on the register clock pin that the
-helper picks in that session, which is the one that sign-off picked. The
-SDCs also set the clocks propagated. They read no file and name no path.
+mode and corner, and names itself in their first line. The project's
+constraints take their reference from ``at_mean_arrival``, a procedure of
+the sign-off installation. In the hand-off SDCs each budget is the same
+number with ``-reference_pin`` on the register clock pin that this
+procedure picks in that session, which is the one that sign-off picked.
+The SDCs also set the clocks propagated. They read no file and name no
+path.
 
 To time a level from the hand-off alone, a session reads:
 

@@ -125,7 +125,7 @@ The handed-off SDCs were copies of the project's constraints, which source
 ``flow/common/handoff_sdc.tcl`` now reads each mode's constraints on the
 final database and parasitics at each corner, as sign-off does, and writes
 the same constraints with every budget as a number and ``-reference_pin``
-on the register clock pin that the helper picked. The twelve SDCs name
+on the register clock pin that ``at_mean_arrival`` picked. The twelve SDCs name
 exactly the registers that sign-off's records name:
 
 ========  ==================================================  ==================================

@@ -38,7 +38,8 @@ cp -r "$handoff" "$work/handoff" || fail "cannot copy $handoff"
 cp "$root/scripts/handoff_check.tcl" "$root/flow/common/seq_liberty.tcl" "$work/" || fail "cannot copy the session's scripts"
 cd "$work/handoff"
 
-# Constraints that stand alone read nothing: no script, no helper and no absolute path.
+# Constraints that stand alone read nothing: no script, no procedure of the
+# sign-off installation and no absolute path.
 sdcs=$(find . -name '*.sdc' -printf '%P\n' | sort)
 [[ -n $sdcs ]] || fail "no SDC in $handoff"
 for sdc in $sdcs; do

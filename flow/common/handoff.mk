@@ -55,13 +55,13 @@ endef
 handoff-check:
 	scripts/handoff_check.sh $(HANDOFF_DIR) build/signoff build/checks/handoff
 
-# a small hand-off must pass, and the same with an SDC that sources the sign-off helper or with a
-# changed budget must fail
+# a small hand-off must pass, and the same with an SDC that sources the sign-off installation's
+# procedures or with a changed budget must fail
 HANDOFF_CASE = tests/cases/handoff_check
 HANDOFF_CASE_DIR = build/checks/handoff_selftest
 handoff-check-selftest:
 	@status=0; \
-	for case in good helper budget; do \
+	for case in good installation budget; do \
 	    rm -rf $(HANDOFF_CASE_DIR)/$$case && mkdir -p $(HANDOFF_CASE_DIR)/$$case/handoff/tsa_band; \
 	    cp scripts/setup_platform.sh scripts/strip_liberty_power.py $(HANDOFF_CASE_DIR)/$$case/handoff/; \
 	    cp $(HANDOFF_CASE)/tsa_band.v $(HANDOFF_CASE)/tsa_band_slow.spef $(HANDOFF_CASE_DIR)/$$case/handoff/tsa_band/; \
@@ -73,7 +73,7 @@ handoff-check-selftest:
 	    echo "$$case: exit $$result, $$(tail -1 $(HANDOFF_CASE_DIR)/$$case.log)"; \
 	    case $$case:$$result in \
 	        good:0) ;; \
-	        helper:1) grep -q "reads from outside the hand-off" $(HANDOFF_CASE_DIR)/$$case.log || status=1 ;; \
+	        installation:1) grep -q "reads from outside the hand-off" $(HANDOFF_CASE_DIR)/$$case.log || status=1 ;; \
 	        budget:1) grep -q "differences from sign-off" $(HANDOFF_CASE_DIR)/$$case.log || status=1 ;; \
 	        *) status=1 ;; \
 	    esac; \

@@ -30,7 +30,7 @@ if {![dict size $references]} {
 }
 source $mode_sdc
 
-# The helper's words become plain ones: each budget counts from the clock arrival at the register
+# at_mean_arrival's words become plain ones: each budget counts from the clock arrival at the register
 # clock pin that at_mean_arrival chose in this session.
 set words {}
 set notes {}
