@@ -200,7 +200,7 @@ What was run and what was not
 Run on the copied build of B27/T19: ``make handoff HANDOFF_RUN=B27/T19``
 (views of both levels, the top's four budget reports, the twelve SDCs and
 the manifest, HANDOFF PASS with 32 files, the last time at commit
-db59dd8), ``make handoff-check`` (PASS), ``make handoff-check-selftest``
+7dcb20b), ``make handoff-check`` (PASS), ``make handoff-check-selftest``
 and ``make signoff-selftest`` (every case as expected), the self-test of
 ``scripts/integration_figures.py``, and the generator itself, which wrote
 ``doc/integration_figures.rst`` from that hand-off. Before the first
