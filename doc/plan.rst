@@ -414,9 +414,22 @@ M6. Feeds to ``u_band1`` and ``u_band3`` cross ``u_band0`` and ``u_band2``
 on M6, and the outputs of ``u_band0`` and ``u_band2`` cross ``u_band1`` and
 ``u_band3`` on M6 to the east strip. M6 is the horizontal layer over both,
 because the SRAMs block M1 to M4 and a partition routes up to M5. A
-crossing spans at most 6 + 175.3 + 6 = 187.3 um. It is driven by one buffer
-at its driving end, held against repair, since no cell can stand over a
-partition, and drawn at twice the M6 width to halve its resistance.
+crossing spans at most 6 + 175.3 + 6 = 187.3 um. No cell can stand over a
+partition, so each crossing is a held wire between a buffer on either side
+of the partition it crosses: a BUFx12f that drives it, and a BUFx4 in the
+channel that takes its far end for a feed or a response, or the output
+port itself for an output. Repair leaves the held wire alone. Its slew is
+set by its own RC, most of which is the coupling to neighbouring crossings
+at minimum spacing, so the crossings are kept apart. The feeds and
+responses of a row are spread evenly over the middle of its height, at
+least 18 um from the partitions' north and south edges, in the order of
+the far partition's pins, and the buffers in the channel carry them along
+it to their pins. Each response crossing also keeps a free M6 track on
+either side (three times the M6 spacing), because M6 cannot be drawn
+wider: its width table steps from 0.032 to 0.16 um. An output crossing runs
+level with its port, and the ports of ``u_band0`` and ``u_band2`` take the
+middle of their row's part of the east edge, with those of ``u_band1`` and
+``u_band3`` above and below them.
 
 ==================================  =========  =======================  ===
 Region crossed on M6                Nets       M6 tracks (64 nm pitch)  Use

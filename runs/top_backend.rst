@@ -662,3 +662,61 @@ hold at FF +6.1 ps, shift setup +1,730.7 ps, IR 1.571%, 138.6 mW, a die of
 of 408.6 ps at SS. T17 was an experiment in a copy of an older build; its
 databases were on a machine that has since been replaced, and the release
 run B26 and T18 builds the same commit from an empty build folder.
+
+Crossings within the slew limit (runs T20 to T24)
+-------------------------------------------------
+
+The locked limits of release 1.1 set a maximum transition of 320 ps on
+every pin, ports and partition pins included, and each mode's SDC now sets
+it. On T19's databases with that line, the top's electrical check fails
+on eleven pins at SS. The worst is the feed crossing into
+``u_band1/feed_x[39]``, whose extracted wire at SS has 3.57 kOhm and
+58.3 fF, of which 50.5 fF is coupling:
+
+::
+
+     1   59.9   12.3   27.8  598.1 v crossing_buffer180/Y (BUFx12f_ASAP7_75t_L)
+               394.9  130.7  728.8 v u_band1/feed_x[39] (tsa_band)
+
+The slew at the BUFx12f is 12.3 ps, so a stronger driver gains nothing.
+Of the 687 held wires of T19, the 205 that run straight on M6 (less than
+15 um on other layers) have a median slew of 94.2 ps and a worst of 294.2
+ps, on T19's final parasitics at SS. The 66 response crossings with their
+spacing rule reach 134.9 ps at most. The eleven over the limit all leave M6: the feeds jog 20 to 60 um on
+M5 and M7 to reach pins that are bunched in a third of the partition
+height, and three outputs (``band2_y[16]``, ``band2_y[3]``,
+``band0_y[47]``) ran 180 um on M4 along the channel between the rows,
+because their ports lie up to 45 um above or below the partition pin.
+
+All runs below start from T19's synthesis on B27's final views, each in a
+build folder of its own, and were judged at global route (T20, T21, T23)
+or in the first pass of detailed routing (T22).
+
+T20 gave every held wire the response crossings' spacing rule and put each
+output crossing's buffer level with its port. Global routing took 173 of
+the 555 newly spaced nets round the partitions on M2 and M3 (no long M6
+guide at all), the wirelength grew from 405,047 to 451,190 um, and setup at
+SS went to -50.0 ps. With two tracks a net the spacing rule asked for more
+M6 than the router counts over a partition.
+
+T21 spread the feeds and responses evenly over the height of the row in
+the order of their pins, each feed ending in a BUFx4 in the channel beside
+its far partition. The wirelength went back to 408,359 um and setup to
++113.8 ps, but 155 of the 653 spaced nets still had more than 40 um of
+guide on M2 to M4: held wires within about 18 um of a partition's north
+or south edge were routed along the die edge or the channel between the
+rows (``crossing474``, at 202.2 um, ran 183 um on M2 along the north edge).
+
+T22 gave the spacing rule to detailed routing only. Global routing was
+that of T21, and the first pass of detailed routing had reached 50% after
+37 minutes with 2,933 violations (T19's whole detailed route took 53
+minutes), so it was stopped. T23 added a routing supply of a
+tenth on M2 and M4 in the channel between the rows and along the north
+and south die edges; the same held wires still went round, through the
+gcells that straddle the partition edges.
+
+T24 keeps the spacing rule on the response crossings alone, as in release
+1.0, spreads the feeds and responses over the middle of the row at least
+18 um from the partition edges, and gives the west partitions' output
+ports the middle of their row's part of the east edge, with the east
+partition's own ports above and below them.

@@ -49,7 +49,9 @@ PLACE_DENSITY = 0.60
 CELL_PAD = 1
 SCAN_CHAINS = 8
 SCAN_COLUMN = 5.0
-GLOBAL_PLACE_SETTINGS = PLACE_DENSITY CELL_PAD SCAN_CHAINS SCAN_COLUMN
+# held crossing wires are spread over the height of their row, this far (um) from its partitions' edges
+CROSSING_MARGIN = 18.0
+GLOBAL_PLACE_SETTINGS = PLACE_DENSITY CELL_PAD SCAN_CHAINS SCAN_COLUMN CROSSING_MARGIN
 
 # detailed placement and repair
 SETUP_MARGIN = 0

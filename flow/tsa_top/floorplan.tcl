@@ -104,7 +104,10 @@ foreach sram $srams {
 
 # pins on M6, which crosses the SRAM columns and the partitions: bin_x in the south half of the west
 # edge, bin_y in the north half, control at mid-height; each pair of partitions has its outputs on
-# the east edge at its own height, X data below Y data as on the partition
+# the east edge at its own height, X data below Y data as on the partition. The west partition's
+# outputs cross the east one on held wires level with their ports, and global routing took such wires
+# round the partition when they ran near its north or south edge, so the west partition's ports take
+# the middle of the edge and the east partition's own ports the outer parts.
 proc span {low high} {
     return [format "%.3f-%.3f" $low $high]
 }
@@ -113,23 +116,19 @@ set_io_pin_constraint -region left:[span 2 [expr {$middle - 6}]] -pin_names [por
 set_io_pin_constraint -region left:[span [expr {$middle + 6}] [expr {$die_height - 2}]] -pin_names [ports_matching bin_y*]
 set_io_pin_constraint -region left:[span [expr {$middle - 6}] [expr {$middle + 6}]] \
     -pin_names [ports_matching {rst_n bin_valid bin_sob bin_cfg scan_en test_mode scan_in*}]
-foreach {bands y chains} [list {0 1} $north_y {0 1 2 3} {2 3} $south_y {4 5 6 7}] {
-    set x_pins {}
-    set y_pins {}
+foreach {west east y chains} [list 0 1 $north_y {0 1 2 3} 2 3 $south_y {4 5 6 7}] {
     set control_pins {}
-    foreach band $bands {
-        lappend x_pins {*}[ports_matching band${band}_x*]
-        lappend y_pins {*}[ports_matching band${band}_y*]
+    foreach band [list $west $east] {
         lappend control_pins {*}[ports_matching band${band}_* [list band${band}_x* band${band}_y*]]
     }
     foreach chain $chains {
         lappend control_pins "scan_out\[$chain\]"
     }
-    set_io_pin_constraint -region right:[span [expr {$y + 0.02 * $partition_height}] [expr {$y + 0.45 * $partition_height}]] \
-        -pin_names $x_pins
-    set_io_pin_constraint -region right:[span [expr {$y + 0.55 * $partition_height}] [expr {$y + 0.98 * $partition_height}]] \
-        -pin_names $y_pins
-    set_io_pin_constraint -region right:[span [expr {$y + 0.45 * $partition_height}] [expr {$y + 0.55 * $partition_height}]] \
+    foreach {band polarization low high} [list $east x 0.02 0.2 $west x 0.2 0.4 $west y 0.6 0.8 $east y 0.8 0.98] {
+        set_io_pin_constraint -region right:[span [expr {$y + $low * $partition_height}] [expr {$y + $high * $partition_height}]] \
+            -pin_names [ports_matching band${band}_${polarization}*]
+    }
+    set_io_pin_constraint -region right:[span [expr {$y + 0.4 * $partition_height}] [expr {$y + 0.6 * $partition_height}]] \
         -pin_names $control_pins
 }
 # clk on the M6 track nearest mid-height, placed ahead of the others

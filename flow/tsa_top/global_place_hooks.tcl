@@ -68,8 +68,15 @@ proc move_input_buffers {} {
 
 # Nets between the splitter and the east column of partitions, and from the west column to the east
 # edge, cross a partition, where no cell can stand. Repair put their buffers in the channels, and the
-# detours between them took 350 to 550 ps. Each crossing gets one buffer at its driving end instead, level
-# with its partition pin, and no repair on the wire across.
+# detours between them took 350 to 550 ps. Each crossing is a held wire on M6 between a buffer at either
+# side of the partition it crosses, and gets no repair.
+#
+# In T19 the held wires ran level with the far partition's pins, which are bunched in a third of its
+# height, and those of the feeds had up to 50.5 fF of coupling in 58.3 fF and 403.9 ps of slew at the
+# far pin. They are spread evenly over the middle of the row instead, in the order of their pins, and
+# the buffer at the far side carries each along the channel to its pin. Within about 18 um of a
+# partition's north or south edge, global routing took held wires round along the channel between the
+# rows or the die edge (runs T21 to T23), so the spread keeps clear of both edges.
 proc insert_crossing_buffers {} {
     set partitions [instances_of tsa_band]
     set columns [lsort -unique -integer [lmap inst $partitions {[$inst getBBox] xMin}]]
@@ -83,28 +90,40 @@ proc insert_crossing_buffers {} {
     set ::crossings 0
     set ::port_buffers_removed 0
     set ::landing_buffers 0
+    set ::feed_landings 0
     set ::spaced_crossings 0
     foreach inst $partitions {
         set box [$inst getBBox]
         if {[$box xMin] == $far_x} {
-            set near [dict get $rows $near_x,[$box yMin]]
+            set crossings {}
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
                 if {$net eq "NULL" || $net eq $clock_net || [tie_driver $net] ne "NULL"} continue
                 if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
                 if {[$iterm isInputSignal] && ![[[[driver_iterm $net] getInst] getMaster] isBlock]} {
-                    # splitter to a far partition, and to the near partition of the row on the way
-                    set loads [list $iterm]
-                    foreach other [$net getITerms] {
-                        if {[$other getInst] eq $near} {
-                            lappend loads $other
-                        }
-                    }
-                    space_crossing [hold_crossing [crossing_buffer $net $loads $near_x [pin_y $iterm] loads]]
+                    lappend crossings [list [pin_y $iterm] feed $iterm]
                 } elseif {[$iterm isOutputSignal] && [edge_of $iterm] eq "west"} {
+                    lappend crossings [list [pin_y $iterm] response $iterm]
+                }
+            }
+            set margin [dbu $::env(CROSSING_MARGIN)]
+            set step [expr {([$box getDY] - 2.0 * $margin) / max([llength $crossings], 1)}]
+            set index 0
+            foreach crossing [lsort -integer -index 0 $crossings] {
+                lassign $crossing pin kind iterm
+                set y [expr {int([$box yMin] + $margin + ($index + 0.5) * $step)}]
+                incr index
+                set net [$iterm getNet]
+                if {$kind eq "feed"} {
+                    # splitter to a far partition; the near partition keeps its own pin on the splitter's net
+                    set wire [crossing_buffer $net [list $iterm] $near_x $y loads]
+                    crossing_buffer $wire [list $iterm] $far_x $y loads BUFx4
+                    incr ::feed_landings
+                    hold_crossing $wire
+                } else {
                     # far partition back to the splitter, driven across from the channel beside it
-                    [crossing_buffer $net [list $iterm] $far_x [pin_y $iterm] driver] setDoNotTouch 1
-                    space_crossing [hold_crossing [landing_buffer $net $near_x [pin_y $iterm]]]
+                    [crossing_buffer $net [list $iterm] $far_x $y driver] setDoNotTouch 1
+                    space_crossing [hold_crossing [landing_buffer $net $near_x $y]]
                 }
             }
         } else {
@@ -121,15 +140,15 @@ proc insert_crossing_buffers {} {
                     # west column to the east edge, across the far partition of the row, level with the port
                     crossing_buffer $net [list $iterm] $far_x [pin_y $iterm] driver
                     set buffer [[ord::get_db_block] findInst crossing_buffer$::crossings]
-                    set port_net [space_crossing [hold_crossing [remove_port_buffer $net]]]
+                    set port_net [hold_crossing [remove_port_buffer $net]]
                     level_with_port $buffer $port_net
                 }
             }
         }
     }
-    puts "crossings: $::crossings buffers, $::port_buffers_removed of them driving their output port and\
-        $::landing_buffers at the splitter's end of a response crossing, $::spaced_crossings held wires\
-        with a free M6 track on either side"
+    puts "crossings: $::crossings buffers, $::port_buffers_removed of them driving their output port,\
+        $::feed_landings at the far end of a feed crossing and $::landing_buffers at the splitter's end of a\
+        response crossing, $::spaced_crossings held wires with a free M6 track on either side"
 }
 
 # The wire across a partition is held, so that repair puts no buffers on it: they could stand only in the
@@ -140,12 +159,13 @@ proc hold_crossing {net} {
     return $net
 }
 
-# Every held wire keeps a free M6 track on either side. In run T16 the wire of rsp_data[98], 181 um
-# from its BUFx12f to the landing buffer, had 46.5 fF at SS, 30.4 fF of it coupling to neighbouring
-# wires at minimum spacing, and reached 321.3 ps of slew at the landing buffer (cell limit 320). In T19
-# the feed and output crossings, still at minimum spacing, had up to 50.5 fF of coupling in 58.3 fF
-# and reached 403.9 ps at the far pin. A wider wire is not allowed on M6: its width table steps from
-# 0.032 to 0.16 um.
+# The held wire of a response crossing keeps a free M6 track on either side. In run T16 the wire of
+# rsp_data[98], 181 um from its BUFx12f to the landing buffer, had 46.5 fF at SS, 30.4 fF of it coupling
+# to neighbouring wires at minimum spacing, and reached 321.3 ps of slew at the landing buffer (cell
+# limit 320). A wider wire is not allowed on M6: its width table steps from 0.032 to 0.16 um. The rule
+# does not serve the feed and output crossings as well: with it on all 621 held wires, global routing
+# sent 173 of them round the partitions on M2 and M3 (run T20), and with it given only to detailed
+# routing, the first pass had reached half of the die after 37 minutes (run T22).
 proc space_crossing {net} {
     $net setNonDefaultRule [[ord::get_db_block] findNonDefaultRule crossing]
     incr ::spaced_crossings
