@@ -728,3 +728,54 @@ IR drop                         0.181%       0.181%
 placed cells                    45,044       45,046
 verdict                         PASS         PASS
 ==============================  ===========  ===========
+
+Output registers at the east edge (runs B28 and B29)
+----------------------------------------------------
+
+Review item P4: in B27 the output registers stand 59 to 86 um from their
+east pins. From commit 9d4c258 global placement holds the 101 registers of
+``u_output`` that drive out_* to the span between the east table pairs
+(x 149.5 to 174.2 um, y 44.1 to 60.0 um), and the region is removed before
+the port buffers go in. B28 builds the partition of that commit from B27's
+synthesis, with the slew limit of 320 ps in its SDC.
+
+At placement the registers stood 5 to 24 um from their pins (x 149.9 to
+169.2 um), and the output group with ideal clocks gained 15.4 ps:
+
+::
+
+    B27  u_output.out_valid$_SDFF_PN0_ -> out_valid   91.0 ps slack (MET)
+    B28  u_output.out_valid$_SDFF_PN0_ -> out_valid  106.4 ps slack (MET)
+
+Global route left +5.7 ps of setup at SS (B27: +7.9 ps), and detailed
+routing 0 violations in 56 minutes. The extracted wires then gave -11.4 ps
+on 19 endpoints, all of them output registers reached from rst_n:
+
+::
+
+    708.3 v rst_n (in)
+    777.5 v _11_/Y (AO21x2_ASAP7_75t_SL)
+    904.3 v u_output._348_/Y (AND3x4_ASAP7_75t_SL)
+   1125.3 v u_output.out_x[2]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+    -11.4   slack (VIOLATED)
+
+In test mode rst_n resets the output register directly, and the flow keeps
+test_mode free of its case analysis so that hold repair sees the shift
+paths too. The path is therefore timed at the core clock in the flow, while
+sign-off times it only in the shift mode at 200 MHz. With the registers at
+the east edge it spans the whole partition. The ECO's setup repair then
+stopped on that net:
+
+::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_output._348_/Y' and net 'u_output._226_' at grid (141075, 53295): found route to 1 pins, expected 2
+
+From commit df5266c the flow cuts the setup of paths that exist only in
+test mode, as it does for the free test ports (TEST_MODE_PATHS, rst_n to
+the output registers), and the partition views keep them. The cut rests on
+the reset select of ``tsa_band`` (test_mode chooses rst_n over the
+registered reset for the output register): with the functional SDC as
+sign-off reads it, test_mode at 0, OpenSTA finds no path from rst_n to
+those registers on B28's routed database ("No paths found"). On B28's routed
+database with that cut the worst setup is +9.0 ps, at the output data
+clock gate. B29 is the partition built again from its floorplan with it.
