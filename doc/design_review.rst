@@ -367,3 +367,39 @@ in timing across the partition.
 The plan's track counts on the edges were taken from the core height
 instead of the die height (2,171, 1,129 and 260 tracks, not 2,126, 1,105
 and 255); the plan is corrected.
+
+Crossings under the slew limit
+------------------------------
+
+The locked limits of release 1.1 hold every pin to 320 ps of slew, ports
+and partition pins included. The case "unbuffered M6 crossings of a
+partition" above was closed on length and delay alone. Worked again
+against the routed top of release 1.0 (run T19), it fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 14 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - A feed crossing from its BUFx12f to ``u_band1/feed_x[39]`` has
+       58.3 fF, 50.5 fF of it coupling to the crossings beside it at
+       minimum spacing, and reaches 403.9 ps at the pin; eleven pins are
+       over 320 ps at SS, four of them output ports. The feeds are bunched
+       at the height of the far partition's pins and jog on M5 and M7 to
+       reach them; three outputs ran 180 um on M4 along the channel to
+       ports up to 45 um above or below their partition pin.
+     - high
+     - Each crossing is held between a buffer on either side of the
+       partition it crosses. Feeds and responses are spread evenly over
+       the middle of the row in pin order, at least 18 um from the
+       partition edges, and a BUFx4 in the channel carries each feed to
+       its pin. An output crossing runs level with its port, and the
+       west partitions' ports take the middle of the east edge.
+     - runs T20 to T24
+     - fixed in the flow
