@@ -133,12 +133,9 @@ clock pin. Both are written without on-chip variation.
 
 Clock to output includes the insertion delay. The data of band0 and band2
 leave the partitions ``u_band0`` and ``u_band2`` and cross ``u_band1`` and
-``u_band3`` on M6 to the east edge. At the end of those wires the ports see a slow
-edge: in the flow's final report of the release run (T19), with the 5 fF
-load of the SDC at SS, ``band2_y[16]`` has 393.9 ps of slew, ``band2_y[3]``
-391.6 ps, ``band0_y[47]`` 350.5 ps and ``band0_y[16]`` 348.9 ps. The
-views carry no limit for it, so the receiving chip must allow for such
-an edge at these outputs.
+``u_band3`` on a held M6 wire from a BUFx12f in the channel, level with
+the port, so these ports have the slowest edges of the block. Every port
+is held to 320 ps of slew by the SDC and by sign-off.
 
 .. include:: integration_figures.rst
    :start-after: .. begin inputs

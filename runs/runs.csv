@@ -71,3 +71,9 @@ B26,d3b751b (clean clone; make signoff from an empty build),tsa_band,finish,14.0
 T18,d3b751b (clean clone; make signoff from an empty build) and 34b5984 (sign-off rerun),tsa_top,finish,129.3,0.0,6.1,0,0,2506,18045,,"same figures as T17; sign-off FAIL at d3b751b on the stale pending row alone; at 34b5984 on the same build SIGNOFF PASS (29) and --release PASS (30); worst crossing input 129.8 ps; own checks 9 of 9 (flat hold +4.7 ps at FF)"
 B27,ef10198 (release 1.0; clean clone; make signoff from an empty build),tsa_band,finish,14.0,0.0,5.6,0,0,6523,45046,53.5,"release run; same figures and picture as B26; detailed route 47 min at 8 threads; ECO 2 hold buffers and every net routed from its guides in 45 min; sign-off PASS (28 checks), --release PASS (29)"
 T19,ef10198 (release 1.0; clean clone; make signoff from an empty build),tsa_top,finish,129.3,0.0,6.1,0,0,2506,18045,,"release run; same figures as T18; detailed route 53 min at 8 threads; ECO upsized 2 reset-tree cells and routed all 20025 nets in 55 min; sign-off PASS (29 checks); worst crossing input 129.8 ps at TT; 11 pins over 320 ps in the flow's report (ports and partition pins, not judged by sign-off)"
+T20,0ed270a (T19's synthesis on B27's final views; own build folder),tsa_top,global_route,-50.0,-613.1,10.0,0,,,,,"spacing rule of 3x M6 spacing on all 621 feed and output crossings: 173 of 555 newly spaced nets routed round the partitions on M2 and M3; wirelength 451190 um (T19 405047); 214 slews over 320 ps by estimate; stopped"
+T21,working tree after 0ed270a (T20's build folder from floorplan),tsa_top,global_route,113.8,0.0,10.0,0,,,,,"feeds and responses spread over the row in pin order, each feed ending in a BUFx4 beside the far partition (1041 crossing buffers); wirelength 408359 um; 155 of 653 spaced nets with more than 40 um on M2 to M4 along the die edge or the channel; stopped"
+T22,working tree (T21 with the spacing rule given to detailed routing only),tsa_top,route (stopped),114.6,0.0,10.1,0,,,,,"first pass of detailed routing at 50% after 37 min with 2933 violations (T19's whole route 53 min); stopped"
+T23,working tree (T22 with a tenth of M2 and M4 in the channel and along the die edges),tsa_top,global_route,114.3,0.0,10.1,0,,,,,"the same held wires still went round through the gcells on the partition edges; not kept"
+B28,9d4c258 (B27's synthesis; main build folder),tsa_band,route,-11.4,-58.1,5.8,0,0,,,,"output registers held between the east table pairs: output group at placement +106.4 ps (B27 +91.0); after routing -11.4 ps on 19 output registers from rst_n through the test-mode reset select; ECO stopped (RSZ-0074)"
+T24,d511b06 (T19's synthesis on B27's final views; own build folder),tsa_top,finish,79.6,0.0,6.8,0,0,,,,"spacing rule on the 66 response crossings only; feeds and responses spread at least 18 um from the partition edges; west partitions' ports in the middle of the east edge; all 621 feed and output crossings on M6 at global route; detailed route 63 min at 8 threads to 0 violations; ECO had nothing to mend; worst slew 259.5 ps (landing buffer input), ports 207.7 ps, partition pins 162.9 ps on the flow's final parasitics at SS; feed budgets of u_band1 and u_band3 over by 22.2 and 19.2 ps, cfg of u_band1 by 55.9 ps"

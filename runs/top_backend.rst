@@ -720,3 +720,51 @@ T24 keeps the spacing rule on the response crossings alone, as in release
 18 um from the partition edges, and gives the west partitions' output
 ports the middle of their row's part of the east edge, with the east
 partition's own ports above and below them.
+
+T24 is commit d511b06 built from T19's synthesis on B27's views, in a
+build folder of its own. The hook reported:
+
+::
+
+    crossings: 1041 buffers, 201 of them driving their output port, 354 at the far end of a feed crossing and 66 at the splitter's end of a response crossing, 66 held wires with a free M6 track on either side
+
+At global route all 621 feed and output crossings had a long M6 guide and
+none more than 40 um on M2 to M4 (T19: 17); 116 held wires had more than
+15 um off M6 (T19: 490), and no slew was over the limit by estimate.
+Detailed routing took 63 minutes at 8 threads to 0 violations (6,822
+after the first pass), beside a partition route at 8 threads. The ECO
+found nothing to mend:
+
+::
+
+    eco: 0 slacks under margin (), 0 slews over the limit, 0 output ports without a buffer
+
+On the final parasitics at SS:
+
+==================================  ===========  ===========
+Figure                              T19          T24
+==================================  ===========  ===========
+worst slew, any pin                 403.9 ps     259.5 ps
+worst slew, output port             393.9 ps     207.7 ps
+worst slew, partition pin           403.9 ps     162.9 ps
+setup at SS                         +129.3 ps    +79.6 ps
+hold at FF                          +6.1 ps      +6.8 ps
+feed into u_band1 (budget 350 ps)   325.5 ps     372.2 ps
+cfg into u_band1 (budget 360 ps)    396.0 ps     415.9 ps
+==================================  ===========  ===========
+
+The worst slews are now at the inputs of the landing buffers of four
+configuration crossings (``crossing_buffer303/A``, 259.5 ps), whose held
+wires still have up to 48.5 fF. The landing buffer and the run along the
+channel to the pin cost the far partitions' inputs 20 to 47 ps against
+their budgets; the partition view's own setup at each pin still leaves
++343.2 ps at ``u_band1/feed_x[20]`` and +319.3 ps at
+``u_band1/cfg_wdata[17]``.
+
+``signoff run signoff/tsa_top.toml`` in T24's folder passed every check of
+the layout and timing, electrical among them (``slew/func/SS 0 pins over;
+worst crossing_buffer303/A 0.2595 ns (at most 0.32)``), and failed two:
+levels, because that folder holds no sign-off run of the partition (so
+the partitions' power is left out, 36.4 mW for the top alone), and
+record, whose figures are those of release 1.0. T24 was not signed off,
+and its views were not written.
