@@ -3,8 +3,6 @@ include flow/$(LEVEL)/config.mk
 STAGE_DIR ?= build/$(LEVEL)
 THREADS ?= 8
 ROUTE_DRC_LIMIT ?= 0
-# pairs of an input port and the registers that it reaches only in test mode
-TEST_MODE_PATHS ?=
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 5
 # clock pins farther than this (um) from their tree buffer get a copy of it; empty for none
@@ -44,7 +42,7 @@ KEY = STAGE_SETTINGS="$(TOOL_VERSIONS) $(foreach name,$(1),$(name)=$($(name)))" 
 
 SESSION_FILES = flow/common/session.tcl flow/common/platform.tcl flow/$(LEVEL)/setup.tcl $(SDC_FILE) $(PLATFORM_KEY) \
     $(BLOCK_VIEWS)
-SESSION_SETTINGS = DESIGN_NAME MACROS VT_LIST DONT_USE_CELLS SDC_FILE FREE_PORTS TEST_MODE_PATHS THREADS
+SESSION_SETTINGS = DESIGN_NAME MACROS VT_LIST DONT_USE_CELLS SDC_FILE FREE_PORTS THREADS
 REPORT_FILES = flow/common/floorplan.tcl flow/common/report.tcl
 
 .PHONY: synth floorplan pdn global-place place cts global-route route finish eco picture views ci FORCE

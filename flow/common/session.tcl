@@ -32,15 +32,6 @@ proc read_constraints {} {
         unset_case_analysis [get_ports $port]
         set_false_path -setup -from [get_ports $port]
     }
-
-    # Paths that exist only with test_mode high belong to the shift clock as well. With test_mode free
-    # the flow timed rst_n into the partition's output registers, which test mode resets directly, at
-    # the core clock (run B28). The views keep these paths, so that the level above times them in shift.
-    if {![info exists ::writing_views]} {
-        foreach {from to} $::env(TEST_MODE_PATHS) {
-            set_false_path -setup -from [get_ports $from] -to [get_cells $to]
-        }
-    }
 }
 
 # settings of every session once the design is linked

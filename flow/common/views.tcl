@@ -20,7 +20,6 @@ source $platform_dir/setRC.tcl
 # Up to placement the clocks are ideal. From the tree on they are propagated, and the views carry the
 # insertion delay in their clock tree path groups.
 set ::clock_tree_built [expr {$source ne "place"}]
-set ::writing_views 1
 read_constraints
 switch $source {
     place {

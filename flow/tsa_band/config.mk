@@ -6,8 +6,6 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 SDC_FILE = constraints/tsa_band_func.sdc
 MODE_SDC_FILES = constraints/tsa_band_func.sdc constraints/tsa_band_shift.sdc
 FREE_PORTS = scan_en test_mode
-# rst_n resets the output registers directly only in test mode
-TEST_MODE_PATHS = rst_n u_output.out_*
 # four threads a stage, eight for the routing stages, so that two partition runs fit side by side
 THREADS = 4
 ROUTE_THREADS = 8
