@@ -50,9 +50,7 @@ CELL_PAD = 1
 SCAN_CHAINS = 4
 SCAN_COLUMN = 5.0
 PLACE_ROUTABILITY = 0
-# the output registers are placed between the tables that stand within this distance (um) of the east edge
-OUTPUT_REGION_REACH = 30
-GLOBAL_PLACE_SETTINGS = PLACE_DENSITY CELL_PAD PLACE_ROUTABILITY SCAN_CHAINS SCAN_COLUMN OUTPUT_REGION_REACH
+GLOBAL_PLACE_SETTINGS = PLACE_DENSITY CELL_PAD PLACE_ROUTABILITY SCAN_CHAINS SCAN_COLUMN
 
 # detailed placement and repair. Repair keeps 10 ps in hand, since detailed routing moved the slack of
 # B16 by up to 7 ps and the ECO's new routes by as much again.
