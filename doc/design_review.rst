@@ -339,8 +339,12 @@ in timing across the partition.
        600 ps output budget allows inside.
      - low
      - A placement region for the output registers in the open span
-       between the table pairs (x 150 to 174 um, y 44 to 60 um).
-     - none yet
+       between the table pairs (x 150 to 174 um, y 44 to 60 um) was
+       tried and taken out again. It gained 17.8 ps on the outputs, but
+       the reply word that these registers also load enters at the west
+       pins, and its path across the partition missed by 47.3 ps at SS
+       after the ECO. The registers keep their place.
+     - runs B28, B29
      - open
    * - P5
      - cfg_addr runs about 110 um to the read multiplexer and back to the

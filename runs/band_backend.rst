@@ -779,3 +779,41 @@ sign-off reads it, test_mode at 0, OpenSTA finds no path from rst_n to
 those registers on B28's routed database ("No paths found"). On B28's routed
 database with that cut the worst setup is +9.0 ps, at the output data
 clock gate. B29 is the partition built again from its floorplan with it.
+
+B29 routed to 0 violations in 67 minutes. The extracted wires gave -6.8 ps
+on three output registers and 4.8 ps of hold at FF. The ECO resized three
+cells, inserted two hold buffers (one of them on reply_valid) and routed
+all 46,096 nets anew to 0 violations in 56 minutes. The final report then
+has -47.3 ps of setup at SS and -596.2 ps of TNS, on the reply path:
+
+::
+
+    511.4 v reply_valid (in)
+    543.6 v hold19537/Y (BUFx2_ASAP7_75t_R)
+    704.6 v u_output._348_/Y (AND3x4_ASAP7_75t_SL)
+   1059.4 v u_output._353_/Y (AO32x2_ASAP7_75t_R)
+   1165.9 v u_output.out_x[43]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+    -47.3   slack (VIOLATED)
+
+The reply word enters at the west pins and is loaded into the output
+register, so with the registers at the east edge all 97 reply nets and
+reply_valid's select tree span the partition. The gated clock of the
+output registers also arrives 48.3 ps ahead of the mean register arrival
+that the input budget counts from (258.3 against 306.6 ps). The output
+group gained what the region was for, +82.2 ps at SS against +64.4 ps in
+B27, but the reply path lost more than that.
+
+============================  ===========  ===========
+Figure (flow's final report)  B27          B29
+============================  ===========  ===========
+setup at SS                   +14.0 ps     -47.3 ps
+hold at FF                    +5.6 ps      +4.6 ps
+output group at SS            +64.4 ps     +82.2 ps
+utilization                   53.5%        54.0%
+============================  ===========  ===========
+
+The region and the test-mode cut were taken out again (commits 713cb19 and
+c35e38c), so the partition keeps release 1.0's placement of its output
+registers. Review item P4 stays open with this run as its record: the
+output registers cannot stand at the east edge while the reply word, which
+they also load, enters at the west edge inside the same cycle.

@@ -77,3 +77,4 @@ T22,working tree (T21 with the spacing rule given to detailed routing only),tsa_
 T23,working tree (T22 with a tenth of M2 and M4 in the channel and along the die edges),tsa_top,global_route,114.3,0.0,10.1,0,,,,,"the same held wires still went round through the gcells on the partition edges; not kept"
 B28,9d4c258 (B27's synthesis; main build folder),tsa_band,route,-11.4,-58.1,5.8,0,0,,,,"output registers held between the east table pairs: output group at placement +106.4 ps (B27 +91.0); after routing -11.4 ps on 19 output registers from rst_n through the test-mode reset select; ECO stopped (RSZ-0074)"
 T24,d511b06 (T19's synthesis on B27's final views; own build folder),tsa_top,finish,79.6,0.0,6.8,0,0,,,,"spacing rule on the 66 response crossings only; feeds and responses spread at least 18 um from the partition edges; west partitions' ports in the middle of the east edge; all 621 feed and output crossings on M6 at global route; detailed route 63 min at 8 threads to 0 violations; ECO had nothing to mend; worst slew 259.5 ps (landing buffer input), ports 207.7 ps, partition pins 162.9 ps on the flow's final parasitics at SS; feed budgets of u_band1 and u_band3 over by 22.2 and 19.2 ps, cfg of u_band1 by 55.9 ps"
+B29,df5266c (B28's synthesis from its floorplan; main build folder),tsa_band,finish,-47.3,-596.2,4.6,0,0,6692,,54.0,"output registers between the east table pairs with the test-mode reset path cut in the flow; detailed route 67 min, ECO 3 cells resized and 2 hold buffers, all 46096 nets routed anew in 56 min to 0 violations; output group +82.2 ps (B27 +64.4); reply_valid to out_x[43] -47.3 ps at SS; region and cut taken out again (713cb19, c35e38c)"
