@@ -11,25 +11,63 @@ and four instances of the hardened band partition `tsa_band`. It is built in
 ASAP7 for a 1.1 GHz core clock on the SRAM release that withdraws the 64x256
 shape.
 
-**Release 1.0 is commit ef10198 (tag v1.0), signed off at both levels.**
-One `make signoff` from a clean clone of ef10198 with an empty build
-folder (B27 and T19, 3 hours 44 minutes, `runs/release.rst`) gave SIGNOFF PASS at
-`tsa_band` and at `tsa_top`, HANDOFF PASS, and every own check passed;
-`signoff run --release` on the same build gave SIGNOFF PASS at both
-levels. signoff/pending is empty. Commits after ef10198 change only
-documents and run records.
+## Releases
+
+| Release | Commit | Runs | Verdicts | Date |
+|---|---|---|---|---|
+| 1.0 | ef10198 | B27 and T19, one `make signoff` from an empty build folder (3 h 44 min, `runs/release.rst`) | SIGNOFF PASS at `tsa_band` (28 checks) and `tsa_top` (29); `signoff run --release` PASS at both (29, 30); HANDOFF PASS; own checks 9 of 9 | 2026-12-22 |
+| 1.1 | not yet released | | | |
+
+The release record of 1.0 names a tag v1.0 on ef10198. That tag was made
+in the working copy of the release run and is not in this repository, so
+the commit alone identifies the release.
+
+Release 1.0 was signed off under the limits then locked. The limits now
+locked also hold every pin to 320 ps of slew, ports and partition pins
+included, and on the databases of release 1.0 the top's electrical check
+fails on eleven pins under them (up to 403.9 ps, `runs/top_backend.rst`).
+The work toward release 1.1 is listed under "Toward release 1.1"; the
+figures of the next two sections are still those of release 1.0.
 
 ![tsa_top routed](doc/images/tsa_top_final.png)
 
-The routed top of run T19, drawn by the flow from its final layout: the
-splitter column with its 16 SRAMs on the west edge and the four partitions
-(run B27) as blocks, under the M6 and M7 straps of the grid.
+The routed top of run T24 drawn from its final database: the splitter
+column on the west edge with its 16 SRAMs and its logic coloured by unit,
+the four partitions with their 6 um channels, and the crossing buffers in
+red at the west edges of the partitions and in the channel between the
+partition columns.
+
+## Toward release 1.1
+
+The changes below are on main, except the one the table says was taken
+out again. None has yet gone through one `make signoff` from an empty
+build folder, which is what releases 1.1.
+
+| Change | Commits | Run | Result |
+|---|---|---|---|
+| slew limit of 320 ps in every mode's SDC, as the locked limits ask | 0ed270a | T24 | the sdc check passes |
+| each top crossing held between a BUFx12f and a BUFx4 in the channel (feeds, responses) or its port (outputs); feeds and responses spread over the middle of their row in pin order; the west partitions' output ports in the middle of the east edge, each crossing level with its port | d511b06 | T24, on B27's views (`runs/top_backend.rst`) | worst slew 259.5 ps, at a landing buffer; ports 207.7 ps; partition pins 162.9 ps (T19: 403.9 ps), on the flow's final parasitics at SS |
+| partition output registers held between the east table pairs, tried and taken out again | 9d4c258 and df5266c, reverted by c35e38c and 713cb19 | B28, B29 (`runs/band_backend.rst`) | outputs +82.2 ps at SS (B27 +64.4 ps), but the reply path from the west pins into the same registers -47.3 ps after the ECO; the registers keep release 1.0's place |
+| top hand-off Liberty with the partitions' own trees in its clock tree paths, and every signal pin with max_transition and max_capacitance | e084b5e, 7dcb20b | hand-off of B27/T19 (`runs/handoff_views.rst`) | top max_clock_tree_path 468.9 ps at SS (153.5 ps before), min 304.8 ps |
+| hand-off SDCs that stand alone, one for each mode and corner, with each budget referred to a register clock pin | 380647b | hand-off of B27/T19 | `make handoff-check` PASS: 12 sessions of plain OpenSTA on the hand-off alone give every port path's slack within 0.5 ps of sign-off (0.000 ps) |
+| final pictures drawn as floorplans; mutant proofs end on one PASS or FAIL line | 8931575, 889d0d1 | T24, B27 | |
+
+T24 is the top of commit d511b06 built on the partition views of release
+1.0 (B27) in a build folder of its own. Its ECO had nothing to mend, and
+`signoff run` in that folder passed every check of the layout and timing,
+electrical included (0 pins over 320 ps at SS, TT and FF; worst 259.5 ps
+at SS), with setup at SS +79.6 ps and hold at FF +6.8 ps. It failed levels
+and record only: that folder holds no sign-off run of the partition, so
+the partition's power is not counted either (36.4 mW for the top alone),
+and the figures differ from those recorded for release 1.0.
 
 ## Status
 
 Figures come from the release run (B27 and T19, commit ef10198), which
-`runs/signoff.csv` holds. The pictures, `doc/integration_figures.rst`
-and the banking note's counts and bench lines come from the same run.
+`runs/signoff.csv` holds. The partition picture and the banking note's
+counts and bench lines come from the same run, and
+`doc/integration_figures.rst` from its hand-off as written again at
+commit 7dcb20b. The top picture is that of T24.
 
 | Level | Run | Verdict |
 |---|---|---|
@@ -117,7 +155,9 @@ is not committed.
 | `make platform` | the run-time ASAP7 platform without the 64x256 shape |
 | `make band` | tsa_band to GDS (stages band-synth to band-route, band-eco and band-finish) |
 | `make top` | tsa_top to GDS on the final partition's views (`ABSTRACT_SOURCE=place` or `cts` builds it on earlier partition views) |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels and the technology setup script in `build/handoff/`, with a manifest (`HANDOFF_RUN=name`) and a check that the partition views are those the top was built on |
+| `make handoff` | GDS, LEF, Liberty (with pin limits), netlist, SPEF and stand-alone SDCs for each mode and corner of both levels and the technology setup script in `build/handoff/`, with a manifest (`HANDOFF_RUN=name`) and a check that the partition views are those the top was built on |
+| `make handoff-check` | the hand-off timed alone in plain OpenSTA, both levels, modes and corners, against sign-off's port slacks |
+| `make top-picture`, `make band-picture` | the final picture redrawn from `final.odb` (or `PICTURE_DB` into `PICTURE_PNG`) |
 | `make signoff` | both levels to GDS, hand-off views, `signoff run` of tsa_band beside the top's build and then of tsa_top, then the project's own checks |
 | `make signoff-checks` | the project's own checks on the built layouts (`CHECK_STAGE=place` for placed ones) |
 | `make signoff-selftest` | each own check on its bad input in `tests/cases/` |
@@ -165,9 +205,11 @@ cannot run, and is seen to fail on its bad input in `tests/cases/` by
 | flat timing across the hierarchy, both modes, SS and FF, each copy's SPEF | `scripts/flat_sta.tcl` | `flat_sta_*.v`, `.spef`, `.sdc` |
 | SLVT share, utilization (R11), outline, pin sides, channels and M7 reservation (R12) | `scripts/check_physical.tcl` | `physical_bad.tcl` |
 | top IR drop from the bumps plus the partition's drop (R10) | `scripts/check_ir_sum.py` | `ir_*_report.json` |
+| mutant survivors proved equivalent on the RTL | `scripts/mutant_equiv.py` | `mutant_equiv_bad.json`, a missing case file |
+| hand-off read alone: a copy of `build/handoff` in plain `sta`, every path from an input or to an output against sign-off's record within 0.5 ps | `scripts/handoff_check.sh` | `handoff_check/installation.sdc`, `handoff_check/budget.sdc` |
 
 On the layouts of B27 and T19 (`make signoff-checks` in the release
-run, commit ef10198):
+run, commit ef10198, before the hand-off check existed):
 
 | Check | Result |
 |---|---|
@@ -179,6 +221,7 @@ run, commit ef10198):
 | flat timing | PASS: func SS setup +15.5 ps, hold +20.7 ps; func FF hold +4.7 ps; shift SS setup +1,647.4 ps, shift FF hold +4.7 ps |
 | IR sum | PASS, 1.752% (top 1.571%, partition 0.181%, at most 3%) |
 | mutant proofs | PASS, 72 facts and cases proved: partition survivors 6, 93 and 106 and top survivor 11 (`scripts/mutant_equiv.py`, on the RTL), 6 and 93 for sequences with one reset at the start |
+| hand-off read alone | not in that run; PASS on the hand-off written from B27/T19 at commit 7dcb20b, 12 sessions, 0.000 ps from sign-off |
 
 Flat timing reads each mode's SDC unchanged. OpenSTA drops the rising
 edge of an ICG whose SE pin is held at 1 (the kit's Liberty gives the
@@ -196,20 +239,25 @@ reaches (none in all four runs).
   stage's estimate (41 to 46 ps faster in T13 and T15, 11 to 16 ps slower
   in T14). The final budget report of T19 puts cfg into `u_band1` (396.0
   of 360 ps) and reply_data into `u_band0` (218.9 of 200 ps) over their
-  partition budgets on its reference; sign-off and flat setup pass.
-- Eleven pins at the ends of the top's long M6 wires are over 320 ps of
-  slew in the flow's final report of T19: partition feed and
-  configuration inputs of `u_band1` and `u_band3` (up to 403.9 ps at
-  `u_band1/feed_x[39]`) and four output ports, `band2_y[16]` 393.9 ps,
-  `band2_y[3]` 391.6 ps, `band0_y[47]` 350.5 ps and `band0_y[16]`
-  348.9 ps, with the 5 fF load of the SDC. Sign-off judges cell pins
-  against their Liberty limits, and neither a partition view's pin nor a
-  port carries one, so it does not judge these; the partition budgets
-  include their delay. A chip that receives `band0_y` or `band2_y` must
-  allow for that slew (doc/integration.rst).
-- The top's hand-off Liberty has min_clock_tree_path above
-  max_clock_tree_path at every corner (the partition's views have them the
-  right way round); the cause was not traced.
+  partition budgets on its reference. In T24 the landing buffer and the
+  run along the channel add to the far partitions' inputs: feed into
+  `u_band1` 372.2 of 350 ps, into `u_band3` 369.2 of 350 ps, cfg into
+  `u_band1` 415.9 of 360 ps. Sign-off times each partition pin against the
+  setup of its own view (slack +343.2 ps at `u_band1/feed_x[20]`) and
+  passes; the budgets are the partition's single-number assumptions.
+- Release 1.0 fails the slew limit that is now locked: eleven pins at the
+  ends of the top's long M6 wires are over 320 ps at SS in T19 (up to
+  403.9 ps at `u_band1/feed_x[39]`, and the ports `band2_y[16]`,
+  `band2_y[3]`, `band0_y[47]` and `band0_y[16]`). The crossings of main
+  fix this (T24), but no release carries the fix yet.
+- The top of main has been built only on the partition views of release
+  1.0 (T24 on B27). The partition of main differs from release 1.0 only by
+  the slew limit in its SDC and has not been built since; both levels
+  come together first in the release run of 1.1.
+- The partition's output registers stand 59 to 86 um from their east pins
+  (review item P4). Moved to the east edge (B29), they gained 17.8 ps on
+  the outputs, and the reply path that they also load missed by 47.3 ps
+  at SS.
 - The top's VSS M9 straps leave a 16.2 um gap (x 61.28 to 77.48 um) where
   the dense straps over the splitter meet the sparse ones; IR passes.
 - The ECO's route with the kept wires did not converge on T11 and B18.
