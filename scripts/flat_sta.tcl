@@ -21,6 +21,7 @@ proc input_file {name} {
 setting PLATFORM_DIR
 setting MACROS
 source flow/common/platform.tcl
+source flow/common/seq_liberty.tcl
 
 # Until the levels are routed, a placed database gives its netlist and estimated parasitics. This part
 # runs in openroad, once per level, and the timing below runs in sta.
@@ -51,37 +52,12 @@ puts "flat timing of tsa_top, mode $mode, corner $corner"
 puts "netlists $top_netlist and $band_netlist, parasitics $top_spef and $band_spef"
 set started [clock seconds]
 
-# The SEQ views are read as copies without the condition on the clock gates' falling-only CLK to
-# GCLK arc, as sign-off reads them. With SE held at 1 (shift) that condition is always true, and
-# OpenSTA then disables the default arc that carries the rising edge, so no gated register is clocked.
+# SEQ views without the clock gate condition, as sign-off reads them
 set liberty_dir [setting LIBERTY_DIR]
-file mkdir $liberty_dir
-set libs {}
-set mended 0
-foreach lib [concat [cell_libs $corner [setting VT_LIST]] [macro_libs]] {
-    if {![string match *_SEQ_* [file tail $lib]]} {
-        lappend libs $lib
-        continue
-    }
-    set file [open $lib rb]
-    set text [read $file]
-    close $file
-    if {[string match *.gz $lib]} {
-        set text [zlib gunzip $text]
-    }
-    set gates [regexp -all {cell \(ICG[^)]*\)} $text]
-    set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
-    if {$count != $gates} {
-        stop "[file tail $lib] has $gates clock gates and $count conditions to take out"
-    }
-    incr mended $count
-    set copy $liberty_dir/[regsub {\.gz$} [file tail $lib] {}]
-    set file [open $copy wb]
-    puts -nonewline $file $text
-    close $file
-    lappend libs $copy
+if {[catch {seq_liberty_copies [concat [cell_libs $corner [setting VT_LIST]] [macro_libs]] $liberty_dir} libs]} {
+    stop $libs
 }
-puts "clock gates: condition taken out of $mended arcs, copies of the SEQ views in $liberty_dir"
+puts "clock gates: condition taken out of every clock gate, copies of the SEQ views in $liberty_dir"
 
 suppress_msg 1212
 if {[catch {
