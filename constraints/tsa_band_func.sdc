@@ -26,13 +26,15 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_128x64 */fak
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# west inputs, launched by registers of the top up to a partition width away. The routed top takes
-# 328 to 330 ps for the feed of the far partitions, which go straight into the partition's input
-# registers. The configuration request is registered at the partition input, so inside it reaches only
-# that register, the register write decode and the table queue, while the top takes up to 341 ps. The
-# write decode and the table queue's write strobe end at clock gates, whose clock arrives about 125 ps
-# ahead of the registers', and repair leaves those paths alone: 3.3 ps at 420 ps and -0.1 ps at 390 ps
-# at global route, so 360 ps, which still leaves the top 19 ps over what it took.
+# west inputs, launched by registers of the top up to a partition width away. The feed goes straight into
+# the partition's input registers. The configuration request is registered at the partition input, so
+# inside it reaches only that register, the register write decode and the table queue. The write decode
+# and the table queue's write strobe end at clock gates, whose clock arrives about 125 ps ahead of the
+# registers', and repair leaves those paths alone: 3.3 ps at 420 ps (B19a) and -0.1 ps at 390 ps (B19b)
+# at global route, so cfg_* gets 360 ps. The routed top takes more than these delays into the far
+# partitions, whose crossings end in a landing buffer in the channel: up to 372.2 ps for feed_* and
+# 415.9 ps for cfg_* into u_band1 (T24). The top's sign-off times these paths through the partition's
+# views, where the partition's own part still leaves over 300 ps at those pins.
 set_input_delay {*}$outside -max 350 [get_ports feed_*]
 set_input_delay {*}$outside -min 0 [get_ports feed_*]
 set_input_delay {*}$outside -max 360 [get_ports cfg_*]

@@ -52,7 +52,7 @@
       "+test=delay_switch,delay_one_settings",
       "+test=spacing",
       "+test=gain_sat,wrap_track",
-      "+test=unloaded,wrap_hold",
+      "+test=unloaded,wrap_hold,wrap_meet",
       "+test=errors,restart",
       "+test=wrap,phase_origin"
     ],

@@ -501,8 +501,10 @@ The result of the update of slot m, D(m) with w(m) and its skip or stuff
 flag, is used by slot m+2 (the second slot after it, in the band's own
 count, at any block spacing). A skip or stuff flag is raised with bandN_sob
 of slot m+2. If slot m+2 is empty, the flag is raised with the next block
-that leaves the band instead, and a skip and a stuff that meet there are
-both raised.
+that leaves the band instead. A block raises at most one flag of each kind:
+where a waiting flag meets the flag of a later update of the same kind, the
+block raises one of them and the next block that leaves the band raises the
+other, so each wrap leaves the band as exactly one flag.
 
 The figure ``loop_blocks`` (blocks from the block whose error is measured
 to the first block rotated with the result) is therefore 2.

@@ -116,16 +116,28 @@ module tsa_band_buffer (
       if (drop) begin
         dropped <= dropped + 16'd1;
       end
+      // a block carries one flag of each kind; a second flag of the same kind waits for the next block
       if (slot_emit) begin
         block_skip <= flag_skip;
         block_stuff <= flag_stuff;
-        pending_skip <= 1'b0;
-        pending_stuff <= 1'b0;
+        pending_skip <= pending_skip & result_skip[slot_half];
+        pending_stuff <= pending_stuff & result_stuff[slot_half];
       end
       else begin
         pending_skip <= flag_skip;
         pending_stuff <= flag_stuff;
       end
+    end
+  end
+
+  // A slot emits nothing only when coarse_delay has just risen, so an empty slot follows one that emitted.
+  // A flag still waits after an emitting slot only if it met another of its kind there, which needs the
+  // slot before that one to have been empty; the update of that empty slot, which arrives in the next
+  // slot, holds and flags nothing. A waiting flag therefore never meets a new one in an empty slot.
+  always @(posedge clk) begin
+    if (rst_n && slot_start && !slot_emit) begin
+      assert (!(pending_skip && result_skip[slot_half]) && !(pending_stuff && result_stuff[slot_half]))
+        else $error("a waiting skip or stuff flag met a new one in a slot that emits no block");
     end
   end
 

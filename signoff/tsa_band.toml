@@ -103,8 +103,9 @@ stage = "layout"
 reason = "scan flip-flops and chains are added by the flow after synthesis"
 
 # the top samples rsp_valid only two cycles after its own reads, so the partition's
-# configuration port is checked on its own as well
+# configuration port is checked on its own as well; wrap_meet drives the partition's ports through
+# wrap flags that meet after an empty slot
 [[extra_bench]]
 top = "tsa_band_port_tb"
 files = ["tests/tsa_band_port_tb.sv"]
-plusargs = ["+test=config_ports"]
+plusargs = ["+test=config_ports", "+test=wrap_meet"]

@@ -269,8 +269,9 @@ package tsa_model_pkg;
     int wrap_before[2];
     bit skip_before[2];
     bit stuff_before[2];
-    bit skip_pending;
-    bit stuff_pending;
+    // flags waiting for a block that leaves the band, counted by kind
+    int skip_pending;
+    int stuff_pending;
     int dropped;
     string problem;
 
@@ -325,8 +326,8 @@ package tsa_model_pkg;
       skip_before[1] = 1'b0;
       stuff_before[0] = 1'b0;
       stuff_before[1] = 1'b0;
-      skip_pending = 1'b0;
-      stuff_pending = 1'b0;
+      skip_pending = 0;
+      stuff_pending = 0;
       dropped = 0;
       status_reg.clear();
       delay_reg.clear();
@@ -514,8 +515,8 @@ package tsa_model_pkg;
 
       used_delay = delay_before[1];
       used_wrap = wrap_before[1];
-      skip_pending |= skip_before[1];
-      stuff_pending |= stuff_before[1];
+      skip_pending += int'(skip_before[1]);
+      stuff_pending += int'(stuff_before[1]);
 
       out = null;
       power = 0;
@@ -535,15 +536,16 @@ package tsa_model_pkg;
         out.start = sob + LATENCY;
         out.input_sob = sob;
         out.delay_zero = !coarse_delay;
-        out.skip = skip_pending;
-        out.stuff = stuff_pending;
+        // a block carries one flag of each kind; the others wait for the next block
+        out.skip = skip_pending > 0;
+        out.stuff = stuff_pending > 0;
         out.known = known;
         for (int t = 0; t < 64; t++) begin
           out.x[t] = {i_out[0][2*t+1][11:0], q_out[0][2*t+1][11:0], i_out[0][2*t][11:0], q_out[0][2*t][11:0]};
           out.y[t] = {i_out[1][2*t+1][11:0], q_out[1][2*t+1][11:0], i_out[1][2*t][11:0], q_out[1][2*t][11:0]};
         end
-        skip_pending = 1'b0;
-        stuff_pending = 1'b0;
+        skip_pending -= int'(out.skip);
+        stuff_pending -= int'(out.stuff);
       end
       power_reg.add(sob + UPDATE_FIRST, sob + UPDATE_LAST, power, !known);
 

@@ -1647,6 +1647,41 @@ module tsa_tb;
       finish_run();
     endtask
 
+    // every update wraps (bands 0 and 1 stuff, bands 2 and 3 skip) while coarse delay switches every five
+    // slots, at another slot on each band. Each rise of coarse delay empties a slot, so the flag due there
+    // waits and meets the next flag of its kind at the following block, which carries one of them; the
+    // other leaves with the block after it, whose own update was the empty slot's and flagged nothing.
+    task test_wrap_meet();
+      tsa_block data;
+      bit delay_one[4];
+
+      noise = 1'b0;
+      start_run();
+      for (int b = 0; b < 4; b++)
+        load_table(b, 0, 255);
+      for (int b = 0; b < 4; b++) begin
+        configure(b, 1, 0, 0, 0, detector_word(63, 1, 1), loop_gain_word(0, 31), 0);
+        delay_one[b] = 1'b0;
+      end
+      flush_host();
+
+      for (int n = 0; n < 32; n++) begin
+        data = random_block();
+        for (int b = 0; b < 4; b++)
+          pair_band(data, b, 63, b < 2 ? -1 : 1);
+        send_words(data);
+        for (int b = 0; b < 4; b++)
+          if ((((n + 1 + b) / 5) % 2 == 1) != delay_one[b]) begin
+            delay_one[b] = !delay_one[b];
+            put_write(b, BAND_CONTROL, delay_one[b] ? 3 : 1);
+          end
+        gap(4);
+      end
+      gap(150);
+      read_all();
+      finish_run();
+    endtask
+
     // in test_mode a one-cycle pulse clears the output registers at once and the rest of each partition
     // one cycle later, so every band still emits the word that was due in the second cycle after the
     // pulse. the bench takes that word from the model before the pulse clears it.
@@ -1791,6 +1826,7 @@ module tsa_tb;
         "phase_origin": test_phase_origin();
         "delay_one_settings": test_delay_one_settings();
         "wrap_hold": test_wrap_hold();
+        "wrap_meet": test_wrap_meet();
         "reset_test_mode": test_reset_test_mode();
         default: begin
           $display("BENCH FAIL unknown run %s", test_name);

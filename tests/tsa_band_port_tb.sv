@@ -220,63 +220,157 @@ module tsa_band_port_tb;
     write_register(ADDR_THRESHOLD, 32'hdead_beef, 32'hffff_ffff);
   endtask
 
+  // wrap flags that meet (Santolina-TSA interface, Loop filter)
+  //
+  // Blocks start every 68 cycles from cycle 266. With loop gains of 0 the integrator builds up from the
+  // random blocks; in this run the update of the slot at 334 wraps up, a skip with the block of slot 470.
+  // The integrator then stays at -2^23, so with kp = ki = 31 from cycle 466 every update moves D by
+  // -65535, and from the update of 538 on each one wraps down: a stuff. The flag of the update of slot m
+  // leaves with the block of slot m+2. Coarse delay rises at 806, so the slot at 810 emits no block and
+  // its update holds. The flag of the update of 674 waits and meets that of 742 at slot 878, whose block
+  // carries one of them; the block of slot 946, whose own update (that of 810) flags nothing, carries
+  // the other. From 1078 the loop is off, so the update of 1082 flags nothing. The band emits each
+  // block 9 cycles after its slot starts.
+  localparam int WRAP_BLOCKS = 15;
+  localparam int WRAP_FIRST_SOB = 266;
+  localparam int WRAP_CYCLES = 1400;
+
+  task automatic run_wrap_meet();
+    int stuff_cycles[$];
+    int skip_cycles[$];
+    int expected_stuffs[$];
+    int expected_skips[$];
+    int sobs;
+    int offset;
+    real angle;
+
+    expected_stuffs = '{683, 751, 887, 955, 1023, 1091, 1159};
+    expected_skips = '{479};
+    sobs = 0;
+    judging = 1'b1;
+    rst_n = 1'b0;
+    while (cycle < WRAP_CYCLES) begin
+      drive(1'b0, 1'b0, '0, '0);
+      if (out_sob === 1'b1) begin
+        sobs++;
+        if (out_stuff === 1'b1)
+          stuff_cycles.push_back(cycle);
+        if (out_skip === 1'b1)
+          skip_cycles.push_back(cycle);
+      end
+      if (out_sob !== 1'b1 && (out_stuff === 1'b1 || out_skip === 1'b1))
+        fail($sformatf("out_skip %b, out_stuff %b without out_sob", out_skip, out_stuff));
+
+      rst_n = cycle > 4;
+      if (cycle >= 7 && cycle <= 262) begin
+        angle = 2.0 * 3.14159265358979 * real'(cycle - 7) / 1024.0;
+        cfg_valid = 1'b1;
+        cfg_write = 1'b1;
+        cfg_addr = 10'(cycle - 7);
+        cfg_wdata = {16'(int'(32767.0 * $cos(angle))), 16'(int'(32767.0 * $sin(angle)))};
+      end
+      else if (cycle == 263 || cycle == 466) begin
+        cfg_valid = 1'b1;
+        cfg_write = 1'b1;
+        cfg_addr = ADDR_LOOP_GAIN;
+        cfg_wdata = cycle == 263 ? 32'h0000_0000 : 32'h0000_1f1f;
+      end
+      else if (cycle == 264) begin
+        cfg_valid = 1'b1;
+        cfg_write = 1'b1;
+        cfg_addr = ADDR_DETECTOR;
+        cfg_wdata = 32'h0010_280a;
+      end
+      else if (cycle == 265 || cycle == 806 || cycle == 1078) begin
+        cfg_valid = 1'b1;
+        cfg_write = 1'b1;
+        cfg_addr = ADDR_CONTROL;
+        cfg_wdata = cycle == 265 ? 32'd1 : cycle == 806 ? 32'd3 : 32'd0;
+      end
+
+      offset = (cycle - WRAP_FIRST_SOB) % 68;
+      if (cycle >= WRAP_FIRST_SOB && cycle < WRAP_FIRST_SOB + 68 * WRAP_BLOCKS && offset < 64) begin
+        feed_valid = 1'b1;
+        feed_sob = offset == 0;
+        feed_x = {random32(), random32()};
+        feed_y = {random32(), random32()};
+      end
+      else begin
+        feed_valid = 1'b0;
+        feed_sob = 1'b0;
+      end
+    end
+
+    $display("run %s: %0d blocks out, skips with the blocks of cycles %p, stuffs with those of cycles %p",
+             test_name, sobs, skip_cycles, stuff_cycles);
+    if (skip_cycles != expected_skips)
+      fail($sformatf("skips with the blocks of cycles %p, expected %p", skip_cycles, expected_skips));
+    if (stuff_cycles != expected_stuffs)
+      fail($sformatf("stuffs with the blocks of cycles %p, expected %p", stuff_cycles, expected_stuffs));
+  endtask
+
   // runs
 
   task automatic run();
     void'($value$plusargs("test=%s", test_name));
 
-    // reset values, back-to-back reads
-    apply_reset(6);
-    read_all();
-    idle(4);
-
-    // writes then reads, spaced by idle cycles
-    write_settings();
-    idle(3);
-    read_all();
-    idle(5);
-
-    // a detector count of 16 or less reads back as written
-    write_register(ADDR_DETECTOR, 32'hffec_d3a5, 32'h001f_7f7f);
-    read_register(ADDR_DETECTOR);
-    write_register(ADDR_DETECTOR, 32'h0010_0200, 32'h001f_7f7f);
-    idle(1);
-    read_register(ADDR_DETECTOR);
-    idle(3);
-
-    // a read right after a write of the same register, and a write right after a read
-    for (int i = 0; i < 16; i++) begin
-      write_register(ADDR_THRESHOLD, random32(), 32'hffff_ffff);
-      read_register(ADDR_THRESHOLD);
-      write_register(ADDR_SKEW_X, random32(), 32'h0000_ffff);
-      read_register(ADDR_SKEW_X);
-      read_register(ADDR_SKEW_Y);
-      idle(random32() % 3);
+    if (test_name == "wrap_meet") begin
+      run_wrap_meet();
     end
+    else begin
+      // reset values, back-to-back reads
+      apply_reset(6);
+      read_all();
+      idle(4);
 
-    // a table write, which reads back as zero and leaves STATUS clear
-    write_register(ADDR_TABLE, 32'h4000_0000, 32'h0000_0000);
-    read_register(ADDR_TABLE);
-    idle(2);
-    read_register(ADDR_STATUS);
-    idle(4);
+      // writes then reads, spaced by idle cycles
+      write_settings();
+      idle(3);
+      read_all();
+      idle(5);
 
-    // writes and reads at random, never two requests in one cycle
-    for (int i = 0; i < 200; i++) begin
-      logic [9:0] address;
-      address = 10'h100 + 10'(random32() % 8);
-      case (random32() % 4)
-        0: idle(1 + random32() % 3);
-        1: write_register(address, random32(), read_mask(address));
-        default: read_register(address);
-      endcase
+      // a detector count of 16 or less reads back as written
+      write_register(ADDR_DETECTOR, 32'hffec_d3a5, 32'h001f_7f7f);
+      read_register(ADDR_DETECTOR);
+      write_register(ADDR_DETECTOR, 32'h0010_0200, 32'h001f_7f7f);
+      idle(1);
+      read_register(ADDR_DETECTOR);
+      idle(3);
+
+      // a read right after a write of the same register, and a write right after a read
+      for (int i = 0; i < 16; i++) begin
+        write_register(ADDR_THRESHOLD, random32(), 32'hffff_ffff);
+        read_register(ADDR_THRESHOLD);
+        write_register(ADDR_SKEW_X, random32(), 32'h0000_ffff);
+        read_register(ADDR_SKEW_X);
+        read_register(ADDR_SKEW_Y);
+        idle(random32() % 3);
+      end
+
+      // a table write, which reads back as zero and leaves STATUS clear
+      write_register(ADDR_TABLE, 32'h4000_0000, 32'h0000_0000);
+      read_register(ADDR_TABLE);
+      idle(2);
+      read_register(ADDR_STATUS);
+      idle(4);
+
+      // writes and reads at random, never two requests in one cycle
+      for (int i = 0; i < 200; i++) begin
+        logic [9:0] address;
+        address = 10'h100 + 10'(random32() % 8);
+        case (random32() % 4)
+          0: idle(1 + random32() % 3);
+          1: write_register(address, random32(), read_mask(address));
+          default: read_register(address);
+        endcase
+      end
+      idle(4);
+
+      // a second reset returns every register to its reset value
+      apply_reset(4);
+      read_all();
+      idle(8);
     end
-    idle(4);
-
-    // a second reset returns every register to its reset value
-    apply_reset(4);
-    read_all();
-    idle(8);
 
     // $finish does not stop this process at once, so a failed run must never fall through to the pass line
     if (expected.size() != 0)
