@@ -170,7 +170,9 @@ rst_n is active low and may fall and rise at any time. ``tsa_reset_sync``
 clears two stages asynchronously and passes them through two plain stages,
 so the reset that the logic sees asserts and releases only just after a
 rising edge of clk. Every register behind it has a synchronous reset or
-none, so clk must run while rst_n is low.
+none. clk may stop in either phase in any cycle, and the block keeps its
+state. A fall of rst_n while clk is stopped counts as a fall in the cycle
+in which clk stopped.
 
 Let rst_n be first sampled low at the edge that ends cycle c. Bin and
 configuration words from cycle c on are lost. The control outputs

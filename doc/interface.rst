@@ -182,8 +182,9 @@ A request is executed at most once per cycle. Writes to a band register, to
 a band table or to a top register are executed this way. Because each
 execution waits for an idle feed cycle, a write given in the gap after
 block n always reaches the band before block n+1 is fed, as long as the
-host sends no more words in a gap than the gap has cycles. Which block
-first uses a band setting is given in Settings.
+host sends at most eight words in that gap, because the words of a gap
+wait in the request queue until block n has been fed. Which block first
+uses a band setting is given in Settings.
 
 Reads return a reply through an eight-entry reply queue, in request order.
 A reply leaves on band 0 in a cycle in which band 0 has no output word:
@@ -204,8 +205,9 @@ band0_reply is high, band0_valid low, and
      - zero
 
 A read of a target 5 to 7, or of an address that is not listed, returns
-zero. A write to them is ignored. A reply is never dropped, since a read
-waits in the request queue while the reply queue is full.
+zero. A write to them, or to a register without write access, is ignored.
+A reply is never dropped, since a read waits in the request queue while
+the reply queue is full.
 
 Top registers (target 4)
 ------------------------
@@ -308,8 +310,8 @@ Band registers (targets 0 to 3)
      - ERROR
      - read
      - 0
-     - loop error e_w (see Loop filter) of the last block that updated the
-       loop
+     - [31:0] loop error e_w (see Loop filter), signed, of the last update
+       that used it. It is kept while the loop holds or loop_enable is 0.
    * - 0x114
      - POWER
      - read
@@ -512,14 +514,15 @@ to the first block rotated with the result) is therefore 2.
 Tables
 ------
 
-The four tables of a band hold equal contents. A table write is registered
-once in the band, enters a four-entry table queue in the next cycle and is
-written to all four tables in the first cycle after that in which the
-tables are not read. A write that finds the
-table queue full is dropped and sets STATUS.table_lost. A table write given
-while blocks flow takes effect either from the first block read out of the
-band buffer after the write or from the one after it (the order is free),
-so the host should load the tables while the band has no traffic.
+The four tables of a band hold equal contents. A slot that emits a block
+reads them in cycles 69 to 132, where bin_sob of the block that starts the
+slot is high in cycle 0 (2 to 65 cycles after feed_sob at the partition).
+An empty slot does not read them. A table write is registered once in the
+band, enters a four-entry table queue in the next cycle and is written to
+all four tables in the first cycle after that in which the tables are not
+read. It takes effect from the first block read out of the band buffer
+after it is written. A write that finds the table queue full is dropped
+and sets STATUS.table_lost.
 
 Reset
 -----
@@ -541,6 +544,10 @@ one.
 Release. Let E be the first edge at which rst_n is sampled high. Words
 sampled at edges E to E+3 are ignored, and the first bin or configuration
 word that can be accepted is the one sampled at edge E+4.
+
+A pulse of rst_n that falls and rises within cycle c, so that no edge
+samples it low, acts as a reset with that c and with E the edge that ends
+cycle c. In test mode it has no effect.
 
 Reset clears every control register: valid and start flags, queues, block
 counts, the band buffer's unread bits, the integrator and D, the slot
@@ -589,8 +596,8 @@ Requests that meet
      - the block keeps its slot's shadow copy; the write is used from the
        first block read out of the band buffer after it (see Settings)
    * - a table write while the tables are read
-     - the write waits in the table queue; which block first uses it is
-       free (see Tables)
+     - the write waits in the table queue and takes effect from the next
+       block read out of the band buffer (see Tables)
    * - a request at a full request queue
      - dropped, STATUS.request_lost set
    * - a table write at a full table queue
