@@ -127,6 +127,9 @@ def read_script(files, tops, cut, folder):
     script += "proc\nsetattr -mod -unset top\nflatten\n"
     if cut:
         script += "expose -evert %s\n" % " ".join("t:" + name for name in cut)
+    # the RTL's own assertions are clocked and stay out, as they do in the mutant draw; the proofs' checks
+    # are combinational
+    script += "chformal -remove t:$check r:TRG_ENABLE=1 %i\n"
     return script + "chformal -lower\nopt_clean\n"
 
 
