@@ -32,9 +32,9 @@ set outside [at_mean_arrival core_clk]
 # and the table queue's write strobe end at clock gates, whose clock arrives about 125 ps ahead of the
 # registers', and repair leaves those paths alone: 3.3 ps at 420 ps (B19a) and -0.1 ps at 390 ps (B19b)
 # at global route, so cfg_* gets 360 ps. The routed top takes more than these delays into the far
-# partitions, whose crossings end in a landing buffer in the channel: up to 372.2 ps for feed_* and
-# 415.9 ps for cfg_* into u_band1 (T24). The top's sign-off times these paths through the partition's
-# views, where the partition's own part still leaves over 300 ps at those pins.
+# partitions, whose crossings end in a landing buffer in the channel: up to 408.6 ps for feed_* (u_band3)
+# and 414.2 ps for cfg_* (u_band1) in T26. The top's sign-off times these paths through the partition's
+# views, and its worst setup at SS, +91.5 ps, is at u_band1/cfg_addr[6].
 set_input_delay {*}$outside -max 350 [get_ports feed_*]
 set_input_delay {*}$outside -min 0 [get_ports feed_*]
 set_input_delay {*}$outside -max 360 [get_ports cfg_*]
