@@ -100,14 +100,14 @@ there is no horizontal layer over an SRAM. The core was therefore made
 taller, so that the band widens, and two densities were tried.
 
 =====  =================  ========  ========  ==========  =============  ==========================
-Run    Core (um)          Density   Band (um) CTS WNS     GR WNS (ps)    Detailed route
-                                              slow (ps)
+Run    Core (um)          Density   Band      CTS WNS     GR WNS (ps)    Detailed route
+                                    (um)      slow (ps)
 =====  =================  ========  ========  ==========  =============  ==========================
 B6     179.118 x 108.540  0.58      22.1      -26.5       -136 before    not started
                                                           repair
 B7     179.118 x 129.870  0.58      43.5      -1.2        -5.2           49 violations in the fifth
                                                                          iteration, then killed
-B8     179.118 x 129.870  0.48      43.5      stopped in the clock tree
+B8     179.118 x 129.870  0.48      43.5      stopped     not run        the clock tree stage stopped
 B9     201.204 x 116.100  0.48      29.7      -96.0       not run
 B10    201.204 x 116.100  0.58      29.7      -1.5        -8.1           see below
 =====  =================  ========  ========  ==========  =============  ==========================
@@ -817,3 +817,60 @@ c35e38c), so the partition keeps release 1.0's placement of its output
 registers. Review item P4 stays open with this run as its record: the
 output registers cannot stand at the east edge while the reply word, which
 they also load, enters at the west edge inside the same cycle.
+
+Wrap flag mend (run B31)
+------------------------
+
+B31 is the partition of commit 5a0cc06 and later, built from synthesis in
+the run from an empty build folder of commit a54ab2f (``runs/release.rst``).
+Against release 1.0 (B27) it has the band buffer's mend of wrap flags that
+meet (a second flag of the same kind waits for the next block that leaves
+the band), the slew limit of 320 ps in each mode's SDC, and a comment in
+the functional SDC. Synthesis gave 38,681 cells (B27 38,728). Global route
+left -1.0 ps of setup at SS (B27 +7.9 ps), detailed routing took 60
+minutes at 8 threads to 0 violations, and the ECO inserted one hold buffer
+and routed every net anew from its guides in 62 minutes to 0 violations.
+
+============================  ===========  ===========
+Figure (sign-off)             B27          B31
+============================  ===========  ===========
+setup at SS                   +14.0 ps     +7.0 ps
+hold at FF                    +5.6 ps      +6.4 ps
+worst data slew at SS         295.9 ps     312.8 ps
+clock slew at TT              35.2 ps      84.8 ps
+port register skew at SS      under 45.45  46.2 ps
+clock latency at SS           267.0 ps     274.8 ps
+placed cells                  45,046       45,281
+utilization                   53.5%        53.6%
+power at TT, workload         25.5 mW      25.6 mW
+============================  ===========  ===========
+
+Sign-off failed the clock check on two items of the new tree, which the
+flow's own reports do not judge:
+
+::
+
+    fail port_skew/func/SS/core_clk: 0.046247 ns (at most 0.04545), u_output.out_stuff$_SDFF_PN0_/CLK at 0.321, mean 0.2748; 3 of 427 port registers over
+    fail slew/func/TT: 84.797 ps (at most 60), u_rotator.g_lane[2].q_plus_high[16]$_DFF_P_/CLK; 1 of 5552 pins over
+
+The slew is at one register of the rotator that the tree builder hung on a
+branch net of the rotator's gated clock (``clknet_2_2_0_u_rotator.product_clock``,
+14 leaf buffers and this one register). The register stands at (75.7,
+79.7) um, 25 um from the branch buffer at (101.0, 74.8) um, while the
+nearest leaf buffer of the same clock, ``clkbuf_leaf_3_u_rotator.product_clock``,
+is 3 um away. It was already the earliest sink at global route (227.6 ps
+at SS, against up to 369.3 ps at the table SRAMs).
+
+The port skew is at the three east output registers out_sob, out_skip and
+out_stuff, which share clock leaf 13 of the ungated register tree with the
+table queue's registers. That leaf buffer stands at (154.6, 55.6) um, 50 um
+east of its branch buffer at (104.4, 52.7) um, and the stage takes 63.8 ps
+at TT against 31.5 ps for leaf 9 of the same branch level. The registers
+arrive 46.2 ps after the mean of the port registers at SS, 0.8 ps over
+the limit, and within it at TT (37.2 ps) and FF (32.6 ps).
+
+Both items stand in signoff/pending with these figures, and the partition
+signs off OPEN. Neither comes from the mend itself: the new synthesis moved
+the placement, and the tree builder's clustering followed it. A clock ECO
+on the routed database (the register moved to its nearest leaf of the same
+clock, and leaf 13 fed from nearer its branch) has not been written or run.

@@ -9,6 +9,129 @@ final views, writes the hand-off, signs off the top and runs the project's
 own checks. The only change in each clone is runs/signoff.csv, which
 ``--record`` writes. The latest run comes first.
 
+B31 and T26 (commits 5a0cc06 to 4f2fdf1), toward release 1.1
+-------------------------------------------------------------
+
+A clean clone of commit 5a0cc06 (the band buffer's mend of wrap flags that
+meet, on top of the slew limit, the crossings and the hand-off of release
+1.1) ran ``make signoff SIGNOFF_FLAGS=--record HANDOFF_RUN=B31/T26`` from
+16:35:40 to 21:00:38, 4 hours 25 minutes in all, on a replaced machine of
+15 cores. The clone was advanced twice while the partition was being
+built, each time to a commit that changes no file that a stage reads: at
+16:57 to a54ab2f (the specification's points, and mutant proofs that leave
+out the RTL's own clocked assertions, read only by the own checks), and
+at 19:31 to 4f2fdf1 (the pending rows below, read by sign-off). The
+partition's sign-off was run again at 4f2fdf1 with ``--record``, and the
+top's sign-off, the hand-off and the own checks ran at 4f2fdf1. The only
+local change is runs/signoff.csv, which ``--record`` writes.
+
+=================================  ===========  ==============================
+Step                               Ended at     Time
+=================================  ===========  ==============================
+partition synthesis to placement   16:41        6 min
+partition tree, global route       16:54        13 min
+partition detailed route           17:54        60 min at 8 threads
+partition ECO (1 hold buffer,      18:56        62 min
+every net routed from its guides)
+partition finish, views            19:00        4 min
+partition sign-off                 about 19:25  FAIL on clocks, beside the
+                                                top's build
+partition sign-off at 4f2fdf1      19:49        18 min, OPEN
+top synthesis to global route      19:08        8 min
+top detailed route                 20:06        57 min at 8 threads
+top ECO (nothing to mend)          20:07        1 min
+top finish, hand-off               20:12        5 min
+top sign-off                       20:42        30 min
+own checks                         21:00        18 min
+=================================  ===========  ==============================
+
+=========  ==============  =============================================
+Level      Verdict         Checks
+=========  ==============  =============================================
+tsa_band   SIGNOFF OPEN    27 passed; clocks open (pending rows);
+                           frozen, antenna, rebuilt, levels, faults and
+                           record not applicable
+tsa_top    SIGNOFF OPEN    28 passed; levels open, since the partition's
+                           run says OPEN; frozen, antenna, rebuilt,
+                           faults and record not applicable
+hand-off   HANDOFF PASS    32 files, the partition views the same as those
+                           the top was built on
+=========  ==============  =============================================
+
+The partition's first sign-off failed its clock check on two items of
+B31's clock tree (``runs/band_backend.rst``):
+
+::
+
+    fail port_skew/func/SS/core_clk: 0.046247 ns (at most 0.04545), u_output.out_stuff$_SDFF_PN0_/CLK at 0.321, mean 0.2748; 3 of 427 port registers over
+    fail slew/func/TT: 84.797 ps (at most 60), u_rotator.g_lane[2].q_plus_high[16]$_DFF_P_/CLK; 1 of 5552 pins over
+
+Commit 4f2fdf1 lists both, with their figures and causes, in
+signoff/pending, and the partition's sign-off then said OPEN with nothing
+else failing. The top's levels check reads that run and leaves the top
+open too. Every other check of both levels passed, the top's electrical
+check among them (0 pins over 320 ps). ``signoff run --release`` was not
+run, since an open item fails it. This run does not release 1.1.
+
+==============================  =====================  =====================
+Figure                          tsa_band (B31)         tsa_top (T26)
+==============================  =====================  =====================
+setup slack, func SS            +7.0 ps                +91.5 ps
+hold slack, func FF             +6.4 ps                +7.3 ps
+setup slack, shift SS           +1,958.0 ps            +1,759.3 ps
+clock slew at TT, worst pin     84.8 ps (at most 60)   50.2 ps
+port register skew at SS        46.2 ps (at most       26.9 ps
+                                45.45)
+clock latency at SS             274.8 ps               404.7 ps
+worst data slew at SS           312.8 ps               270.7 ps, a landing
+                                                       buffer input
+worst data slew, output port                           200.9 ps, band0_x[47]
+worst data slew, partition pin                         155.8 ps,
+                                                       u_band0/feed_x[56]
+IR drop                         0.181% (share 0.5%)    1.575% (share 2.5%)
+power at TT, workload           25.6 mW                138.9 mW
+die                             18,268 um²             92,924 um²
+                                (at most 18,300)       (at most 93,000)
+utilization                     53.6%
+placed cells                    45,281                 18,359
+synthesized cells               38,681                 10,905
+DRC                             0                      0
+line and branch coverage        98.7%, 98.9%           99.0%, 99.2%
+mutants, all and control        96.7%, 90%             93.3%, 95%
+bench, RTL and gatesim          68, 76, 2              68, 76, 2
+==============================  =====================  =====================
+
+The slews at the ports and partition pins are the worst slew_max over
+the top's 409 output ports and the 1,680 pins of the four partitions, in
+OpenSTA on sign-off's SS parasitics of T26. The bench row gives
+bench_block_cycles, bench_latency_cycles and bench_loop_blocks; gatesim
+passed on the final netlist of each level from four starting states.
+
+=================================  ======  ==================================================
+Own check                          Result  Figures
+=================================  ======  ==================================================
+scan shift, partition              PASS    4 chains, 5,552 flops
+scan shift, top                    PASS    8 chains, 24,352 flops
+four-state reset, RTL              PASS    3,774 cycles, no control output unknown
+four-state reset, netlists         PASS    the same on both synthesized netlists
+64x256                             PASS    none in 6 netlists
+flat timing                        PASS    func SS: setup +17.7 ps, hold +23.4 ps;
+                                           func FF: hold +6.3 ps; shift SS: setup
+                                           +1,716.8 ps; shift FF: hold +6.3 ps
+physical                           PASS    partition 53.6%, SLVT 5.7%; top SLVT 3.0%,
+                                           channels 6.0 um
+IR sum                             PASS    1.756% (at most 3%)
+mutant proofs                      PASS    72 facts and cases proved (partition 6, 93
+                                           and 106, top 11)
+hand-off read alone                PASS    12 sessions, port slacks within 0.000 ps of
+                                           sign-off
+=================================  ======  ==================================================
+
+The budget report of T26 puts the feed of u_band1 (401.8 of 350 ps) and
+of u_band3 (408.6 of 350 ps), cfg into u_band1 (414.2 of 360 ps) and
+reply_data into u_band0 (208.2 of 200 ps) over their partition budgets;
+sign-off and flat timing pass.
+
 B27 and T19 (commit ef10198), release 1.0
 -----------------------------------------
 

@@ -78,3 +78,5 @@ T23,working tree (T22 with a tenth of M2 and M4 in the channel and along the die
 B28,9d4c258 (B27's synthesis; main build folder),tsa_band,route,-11.4,-58.1,5.8,0,0,,,,"output registers held between the east table pairs: output group at placement +106.4 ps (B27 +91.0); after routing -11.4 ps on 19 output registers from rst_n through the test-mode reset select; ECO stopped (RSZ-0074)"
 T24,d511b06 (T19's synthesis on B27's final views; own build folder),tsa_top,finish,79.6,0.0,6.8,0,0,,,,"spacing rule on the 66 response crossings only; feeds and responses spread at least 18 um from the partition edges; west partitions' ports in the middle of the east edge; all 621 feed and output crossings on M6 at global route; detailed route 63 min at 8 threads to 0 violations; ECO had nothing to mend; worst slew 259.5 ps (landing buffer input), ports 207.7 ps, partition pins 162.9 ps on the flow's final parasitics at SS; feed budgets of u_band1 and u_band3 over by 22.2 and 19.2 ps, cfg of u_band1 by 55.9 ps"
 B29,df5266c (B28's synthesis from its floorplan; main build folder),tsa_band,finish,-47.3,-596.2,4.6,0,0,6692,,54.0,"output registers between the east table pairs with the test-mode reset path cut in the flow; detailed route 67 min, ECO 3 cells resized and 2 hold buffers, all 46096 nets routed anew in 56 min to 0 violations; output group +82.2 ps (B27 +64.4); reply_valid to out_x[43] -47.3 ps at SS; region and cut taken out again (713cb19, c35e38c)"
+B31,4f2fdf1 (stages of 5a0cc06; clean clone; make signoff from an empty build),tsa_band,finish,7.0,0.0,6.4,0,0,6541,45281,53.6,"wrap flag mend; detailed route 60 min at 8 threads; ECO 1 hold buffer and every net routed from its guides in 62 min; sign-off FAIL on clocks (port skew 46.2 of 45.45 ps at SS on the east output registers, clock slew 84.8 of 60 ps at TT on one rotator register), both then pending: OPEN (27 checks passed)"
+T26,4f2fdf1 (stages of 5a0cc06 on B31's final views; clean clone; make signoff from an empty build),tsa_top,finish,91.5,0.0,7.3,0,0,2536,18359,,"T24's floorplan and crossings; detailed route 57 min at 8 threads to 0 violations; ECO had nothing to mend; worst slew 270.7 ps (landing buffer input), output ports 200.9 ps, partition pins 155.8 ps at SS; feed of u_band1 401.8 and u_band3 408.6 of 350 ps, cfg of u_band1 414.2 of 360 ps, reply_data of u_band0 208.2 of 200 ps; sign-off OPEN (28 passed, levels open on the partition's OPEN)"

@@ -768,3 +768,49 @@ levels, because that folder holds no sign-off run of the partition (so
 the partitions' power is left out, 36.4 mW for the top alone), and
 record, whose figures are those of release 1.0. T24 was not signed off,
 and its views were not written.
+
+The top on the mended partition (run T26)
+-----------------------------------------
+
+T26 is the top of commit a54ab2f, built on the final views of B31 in the
+run from an empty build folder (``runs/release.rst``). Its floorplan and
+crossings are those of T24. Global route left +120.0 ps of setup at SS,
+detailed routing took 57 minutes at 8 threads to 0 violations, and the ECO
+had nothing to mend:
+
+::
+
+    eco: 0 slacks under margin (), 0 slews over the limit, 0 output ports without a buffer
+
+==================================  ===========  ===========
+Figure (sign-off, SS unless noted)  T24          T26
+==================================  ===========  ===========
+setup at SS                         +79.6 ps     +91.5 ps
+hold at FF                          +6.8 ps      +7.3 ps
+worst slew, any pin                 259.5 ps     270.7 ps
+worst slew, output port             207.7 ps     200.9 ps
+worst slew, partition pin           162.9 ps     155.8 ps
+feed into u_band1 (budget 350 ps)   372.2 ps     401.8 ps
+feed into u_band3 (budget 350 ps)   369.2 ps     408.6 ps
+cfg into u_band1 (budget 360 ps)    415.9 ps     414.2 ps
+reply_data into u_band0 (200 ps)    not noted    208.2 ps
+==================================  ===========  ===========
+
+The worst slew is again at a landing buffer's input
+(``crossing_buffer497/A``); the port and partition pin figures are the
+worst slew_max over the 409 output ports and the 1,680 partition pins in
+OpenSTA on sign-off's SS parasitics. T24's slew figures are from the
+flow's final report and T26's from sign-off. The budget report of T26
+counts from the mean register latency of B31's views (260.3 ps), so the
+feed shares of the far partitions rose by 30 to 40 ps with the same
+crossings. Sign-off times those pins through the views, and the worst
+setup of the top is at one of them:
+
+::
+
+    setup/func/SS 0.091486 ns (at least 0), u_config.cfg_addr[6]$_DFF_P_/QN to u_band1/cfg_addr[6]
+
+Sign-off of T26 passed 28 checks, electrical among them (0 pins over
+320 ps at SS, TT and FF in both modes), and left levels open, because the
+partition's own sign-off in the same build says OPEN (its clock items,
+``runs/band_backend.rst``). The top's verdict is therefore SIGNOFF OPEN.

@@ -16,7 +16,7 @@ shape.
 | Release | Commit | Runs | Verdicts | Date |
 |---|---|---|---|---|
 | 1.0 | ef10198 | B27 and T19, one `make signoff` from an empty build folder (3 h 44 min, `runs/release.rst`) | SIGNOFF PASS at `tsa_band` (28 checks) and `tsa_top` (29); `signoff run --release` PASS at both (29, 30); HANDOFF PASS; own checks 9 of 9 | 2026-12-22 |
-| 1.1 | not yet released | | | |
+| 1.1 | not yet released | B31 and T26, one `make signoff` from an empty build folder of 5a0cc06, advanced to 4f2fdf1 during the run (4 h 25 min, `runs/release.rst`) | SIGNOFF OPEN at `tsa_band` (27 checks passed, clocks open) and `tsa_top` (28 passed, levels open on the partition's OPEN); `--release` not run, since an open item fails it; HANDOFF PASS; own checks 10 of 10 | |
 
 The release record of 1.0 names a tag v1.0 on ef10198. That tag was made
 in the working copy of the release run and is not in this repository, so
@@ -26,108 +26,107 @@ Release 1.0 was signed off under the limits then locked. The limits now
 locked also hold every pin to 320 ps of slew, ports and partition pins
 included, and on the databases of release 1.0 the top's electrical check
 fails on eleven pins under them (up to 403.9 ps, `runs/top_backend.rst`).
-The work toward release 1.1 is listed under "Toward release 1.1"; the
-figures of the next two sections are still those of release 1.0.
+Run B31 and T26 passes that check (worst 270.7 ps) but leaves two clock
+items of the partition open, so 1.1 is not released yet.
 
 ![tsa_top routed](doc/images/tsa_top_final.png)
 
-The routed top of run T24 drawn from its final database: the splitter
+The routed top of run T26 drawn from its final database: the splitter
 column on the west edge with its 16 SRAMs and its logic coloured by unit,
 the four partitions with their 6 um channels, and the crossing buffers in
 red at the west edges of the partitions and in the channel between the
 partition columns.
 
-## Toward release 1.1
+## Changes since release 1.0
 
-The changes below are on main, except the one the table says was taken
-out again. None has yet gone through one `make signoff` from an empty
-build folder, which is what releases 1.1.
+Every change below is on main and went through the run from an empty
+build folder of B31 and T26, except the one the table says was taken out
+again.
 
 | Change | Commits | Run | Result |
 |---|---|---|---|
-| slew limit of 320 ps in every mode's SDC, as the locked limits ask | 0ed270a | T24 | the sdc check passes |
-| each top crossing held between a BUFx12f and a BUFx4 in the channel (feeds, responses) or its port (outputs); feeds and responses spread over the middle of their row in pin order; the west partitions' output ports in the middle of the east edge, each crossing level with its port | d511b06 | T24, on B27's views (`runs/top_backend.rst`) | worst slew 259.5 ps, at a landing buffer; ports 207.7 ps; partition pins 162.9 ps (T19: 403.9 ps), on the flow's final parasitics at SS |
+| slew limit of 320 ps in every mode's SDC, as the locked limits ask | 0ed270a | T24, T26 | the sdc check passes |
+| each top crossing held between a BUFx12f and a BUFx4 in the channel (feeds, responses) or its port (outputs); feeds and responses spread over the middle of their row in pin order; the west partitions' output ports in the middle of the east edge, each crossing level with its port | d511b06 | T24 on B27's views, T26 (`runs/top_backend.rst`) | T26: worst slew 270.7 ps, at a landing buffer; output ports 200.9 ps; partition pins 155.8 ps (T19: 403.9 ps), at SS |
 | partition output registers held between the east table pairs, tried and taken out again | 9d4c258 and df5266c, reverted by c35e38c and 713cb19 | B28, B29 (`runs/band_backend.rst`) | outputs +82.2 ps at SS (B27 +64.4 ps), but the reply path from the west pins into the same registers -47.3 ps after the ECO; the registers keep release 1.0's place |
-| top hand-off Liberty with the partitions' own trees in its clock tree paths, and every signal pin with max_transition and max_capacitance | e084b5e, 7dcb20b | hand-off of B27/T19 (`runs/handoff_views.rst`) | top max_clock_tree_path 468.9 ps at SS (153.5 ps before), min 304.8 ps |
-| hand-off SDCs that stand alone, one for each mode and corner, with each budget referred to a register clock pin | 380647b | hand-off of B27/T19 | `make handoff-check` PASS: 12 sessions of plain OpenSTA on the hand-off alone give every port path's slack within 0.5 ps of sign-off (0.000 ps) |
-| final pictures drawn as floorplans; mutant proofs end on one PASS or FAIL line | 8931575, 889d0d1 | T24, B27 | |
-
-T24 is the top of commit d511b06 built on the partition views of release
-1.0 (B27) in a build folder of its own. Its ECO had nothing to mend, and
-`signoff run` in that folder passed every check of the layout and timing,
-electrical included (0 pins over 320 ps at SS, TT and FF; worst 259.5 ps
-at SS), with setup at SS +79.6 ps and hold at FF +6.8 ps. It failed levels
-and record only: that folder holds no sign-off run of the partition, so
-the partition's power is not counted either (36.4 mW for the top alone),
-and the figures differ from those recorded for release 1.0.
+| top hand-off Liberty with the partitions' own trees in its clock tree paths, and every signal pin with max_transition and max_capacitance | e084b5e, 7dcb20b | hand-off of B31/T26 (`doc/integration_figures.rst`) | top max_clock_tree_path 475.8 ps at SS (153.5 ps in release 1.0), min 305.4 ps |
+| hand-off SDCs that stand alone, one for each mode and corner, with each budget referred to a register clock pin | 380647b | hand-off of B31/T26 | `make handoff-check` PASS: 12 sessions of plain OpenSTA on the hand-off alone give every port path's slack within 0.5 ps of sign-off (0.000 ps) |
+| a second wrap flag of the same kind waits for the next block that leaves the band, so every wrap leaves as one flag; wrap_meet tests at the top and at the partition's ports | 5a0cc06 | bench; B31 and T26 | both tests fail on the buffer of release 1.0 and pass; gatesim passes on both final netlists |
+| the specification's ERROR field, writes to read-only registers, the eight-word gap rule, rst_n pulses between edges, clock stops and the cycles in which the tables are read | fe4809b | | documents only |
+| final pictures drawn as floorplans; mutant proofs end on one PASS or FAIL line and leave out the RTL's own clocked assertions | 8931575, 889d0d1, a54ab2f | B31, T26 | |
+| the partition's two clock misses of B31 listed as pending | 4f2fdf1 | B31 | the partition and the top sign off OPEN |
 
 ## Status
 
-Figures come from the release run (B27 and T19, commit ef10198), which
-`runs/signoff.csv` holds. The partition picture and the banking note's
-counts and bench lines come from the same run, and
-`doc/integration_figures.rst` from its hand-off as written again at
-commit 7dcb20b. The top picture is that of T24.
+Figures come from the run from an empty build folder of B31 and T26
+(stages of commit 5a0cc06, sign-off at 4f2fdf1), which `runs/signoff.csv`
+holds. The pictures, the banking note's counts and bench lines and
+`doc/integration_figures.rst` come from the same run. Commit c77d51c changes
+only the comment above the partition's west input delays, to T26's
+figures, so the partition's stages key differently but run the same
+commands.
 
 | Level | Run | Verdict |
 |---|---|---|
-| tsa_band | B27 (ef10198, empty build) | SIGNOFF PASS, 28 checks; `signoff run --release` PASS, 29 checks |
-| tsa_top | T19 on B27 (ef10198, empty build) | SIGNOFF PASS, 29 checks; `signoff run --release` PASS, 30 checks |
-| hand-off | B27/T19 | HANDOFF PASS, 24 files with a manifest; the partition views the same files as those the top was built on |
-| own checks | B27 and T19 | 9 of 9 pass (flat timing: setup +15.5 ps at SS, hold +4.7 ps at FF) |
+| tsa_band | B31 (empty build) | SIGNOFF OPEN, 27 checks passed; clocks open on two pending rows |
+| tsa_top | T26 on B31 (empty build) | SIGNOFF OPEN, 28 checks passed; levels open, since the partition's run is OPEN |
+| hand-off | B31/T26 | HANDOFF PASS, 32 files with a manifest; the partition views the same files as those the top was built on |
+| own checks | B31 and T26 | 10 of 10 pass (flat timing: setup +17.7 ps at SS, hold +6.3 ps at FF) |
 
-| Figure | tsa_band (B27) | tsa_top (T19) |
+| Figure | tsa_band (B31) | tsa_top (T26) |
 |---|---|---|
-| setup, func SS | +14.0 ps | +129.3 ps |
-| hold, func FF | +5.6 ps | +6.1 ps |
-| setup, shift SS | +1,989.0 ps | +1,730.7 ps |
-| worst data slew (at most 320) | 295.9 ps at SS | 190.4 ps at SS; 129.8 ps at TT, at a crossing buffer input |
-| clock slew at TT (at most 60) | 35.2 ps | 56.5 ps |
-| clock latency at SS | 267.0 ps | 408.6 ps |
-| IR drop | 0.181% (share 0.5%) | 1.571% (share 2.5%); sum 1.752% of 3% |
-| power at TT, workload | 25.5 mW | 138.6 mW |
-| die | 18,268 um² (at most 18,300), 53.5% | 92,924 um² (at most 93,000) |
-| placed cells | 45,046 | 18,045 |
-| synthesized cells | 38,728 | 10,905 |
+| setup, func SS | +7.0 ps | +91.5 ps |
+| hold, func FF | +6.4 ps | +7.3 ps |
+| setup, shift SS | +1,958.0 ps | +1,759.3 ps |
+| worst data slew (at most 320) | 312.8 ps at SS | 270.7 ps at SS, at a landing buffer input; output ports 200.9 ps, partition pins 155.8 ps |
+| clock slew at TT (at most 60) | 84.8 ps (pending) | 50.2 ps |
+| port register skew at SS (at most 45.45) | 46.2 ps (pending) | 26.9 ps |
+| clock latency at SS | 274.8 ps | 404.7 ps |
+| IR drop | 0.181% (share 0.5%) | 1.575% (share 2.5%); sum 1.756% of 3% |
+| power at TT, workload | 25.6 mW | 138.9 mW |
+| die | 18,268 um² (at most 18,300), 53.6% | 92,924 um² (at most 93,000) |
+| placed cells | 45,281 | 18,359 |
+| synthesized cells | 38,681 | 10,905 |
 | DRC | 0 | 0 |
 | coverage, mutants | 98.7%, 98.9%; 96.7%, 90% | 99.0%, 99.2%; 93.3%, 95% |
 | bench (RTL and gatesim) | 68 cycles a block, latency 76 cycles (at most 88), loop 2 blocks | the same |
 
-Pending rows: none. The known weaknesses that sign-off does not judge
-are listed under "Open items and known weaknesses".
+Pending rows (signoff/pending): the partition's port register skew at SS
+(46.2 ps at out_stuff, 0.8 ps over) and its clock slew at TT (84.8 ps at
+one rotator register), in both modes for the slew, with their causes in
+`runs/band_backend.rst`. The known weaknesses that sign-off does not
+judge are listed under "Open items and known weaknesses".
 
 ### RTL changes after the freeze
 
 The RTL was frozen at commit 4140b70. Each later change names its reason
 in its commit message: 1a24012 (partition reset and read address
 registered inside the partition, review P3 and P5), c882b03 (table write
-registered, run B19's table queue path).
+registered, run B19's table queue path), 5a0cc06 (wrap flags that meet).
 
 ## Targets and measured results
 
 Bench figures come from every CI run and from sign-off's gatesim on the
-final netlists of the release run (B27 and T19). Layout figures come from
-the same run.
+final netlists of B31 and T26. Layout figures come from the same run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core clock | 1.1 GHz at SS, 0.63 V, 100 C | 909 ps in every SDC | |
-| throughput | one block per polarization every 68 cycles | 68 cycles (bench_block_cycles) | bench on the RTL; gatesim on the final netlists of B27 and T19 |
-| latency at zero delay | at most 88 cycles | 76 cycles (bench_latency_cycles) | bench on the RTL; gatesim on the final netlists of B27 and T19 |
-| loop delay | error of block n used by block n+2 at the latest | 2 blocks (bench_loop_blocks) | bench on the RTL; gatesim on the final netlists of B27 and T19 |
-| loop after a delay wrap | one skip or stuff per sample of drift | 1, 1, 2 and 2 flags for drifts of +1, -1, +2 and -2 samples (wrap_track) | bench |
-| no 64x256 instance | none in any netlist | none in the synthesized, final and hand-off netlists of both levels | CI, B27/T19 own checks |
-| partition setup and hold slack | 0 at SS and FF after routing | setup +14.0 ps at SS, hold +5.6 ps at FF | B27 sign-off |
-| top setup and hold slack | 0 after routing | setup +129.3 ps at SS, hold +6.1 ps at FF, shift setup +1,730.7 ps | T19 sign-off |
-| flat setup and hold slack | 0 after routing | setup +15.5 ps at SS, hold +4.7 ps at FF (func and shift), both netlists with each copy's SPEF | make check-flat-sta on B27 and T19 |
-| slew | at most 320 ps (cells' limit, sign-off) | partition 295.9 ps; top 190.4 ps | B27 and T19 sign-off |
-| clock slew | at most 60 ps at TT (sign-off) | partition 35.2 ps, top 56.5 ps | B27 and T19 sign-off |
-| partition cells | about 27,000 (estimate) | 38,728 synthesized, 45,046 placed with taps and repair | B27 |
-| SLVT share | at most 25% of cells | 5.5% of the partition's cells, 3.1% of the top's | B27 and T19, make check-physical |
-| partition utilization | 54% on the final layout (53% to 55%) | 53.5%, core 173.124 x 102.060 um, die 18,268 um² (at most 18,300) | B27 |
-| outline | about twice as wide as tall, die at most 93,000 um² | die 428.598 x 216.810 um (1.98, 92,924 um²), channels 6.0 um | T19 |
-| IR drop | 3% per rail (2.5% top, 0.5% partition) | top 1.571%, partition 0.181%, sum 1.752% | B27 and T19 sign-off, make check-ir-sum |
-| power | | 138.6 mW for the block, 25.5 mW per partition (TT, workload) | B27 and T19 sign-off |
+| throughput | one block per polarization every 68 cycles | 68 cycles (bench_block_cycles) | bench on the RTL; gatesim on the final netlists of B31 and T26 |
+| latency at zero delay | at most 88 cycles | 76 cycles (bench_latency_cycles) | bench on the RTL; gatesim on the final netlists of B31 and T26 |
+| loop delay | error of block n used by block n+2 at the latest | 2 blocks (bench_loop_blocks) | bench on the RTL; gatesim on the final netlists of B31 and T26 |
+| loop after a delay wrap | one skip or stuff per sample of drift | 1, 1, 2 and 2 flags for drifts of +1, -1, +2 and -2 samples (wrap_track); one flag for each wrap where flags meet after an empty slot (wrap_meet) | bench |
+| no 64x256 instance | none in any netlist | none in the synthesized, final and hand-off netlists of both levels | CI, B31/T26 own checks |
+| partition setup and hold slack | 0 at SS and FF after routing | setup +7.0 ps at SS, hold +6.4 ps at FF | B31 sign-off |
+| top setup and hold slack | 0 after routing | setup +91.5 ps at SS, hold +7.3 ps at FF, shift setup +1,759.3 ps | T26 sign-off |
+| flat setup and hold slack | 0 after routing | setup +17.7 ps at SS, hold +6.3 ps at FF (func and shift), both netlists with each copy's SPEF | make check-flat-sta on B31 and T26 |
+| slew | at most 320 ps (cells' limit, sign-off) | partition 312.8 ps; top 270.7 ps, output ports 200.9 ps, partition pins 155.8 ps | B31 and T26 sign-off |
+| clock slew | at most 60 ps at TT (sign-off) | partition 84.8 ps (pending), top 50.2 ps | B31 and T26 sign-off |
+| partition cells | about 27,000 (estimate) | 38,681 synthesized, 45,281 placed with taps and repair | B31 |
+| SLVT share | at most 25% of cells | 5.7% of the partition's cells, 3.0% of the top's | B31 and T26, make check-physical |
+| partition utilization | 54% on the final layout (53% to 55%) | 53.6%, core 173.124 x 102.060 um, die 18,268 um² (at most 18,300) | B31 |
+| outline | about twice as wide as tall, die at most 93,000 um² | die 428.598 x 216.810 um (1.98, 92,924 um²), channels 6.0 um | T26 |
+| IR drop | 3% per rail (2.5% top, 0.5% partition) | top 1.575%, partition 0.181%, sum 1.756% | B31 and T26 sign-off, make check-ir-sum |
+| power | | 138.9 mW for the block, 25.6 mW per partition (TT, workload) | B31 and T26 sign-off |
 | SRAM macros | 24 in the 64x256 plan | 48 (16 at the top, 8 per partition) | |
 
 The partition is larger than the plan's estimate of 27,000 cells, so its
@@ -137,7 +136,7 @@ one routed (runs B12 to B17 in `runs/band_backend.rst`).
 
 ![tsa_band routed](doc/images/tsa_band_final.png)
 
-The routed partition of run B27: band buffer SRAM pairs in the west
+The routed partition of run B31: band buffer SRAM pairs in the west
 corners and table pairs in the east corners, each pair facing a logic
 channel.
 
@@ -208,8 +207,8 @@ cannot run, and is seen to fail on its bad input in `tests/cases/` by
 | mutant survivors proved equivalent on the RTL | `scripts/mutant_equiv.py` | `mutant_equiv_bad.json`, a missing case file |
 | hand-off read alone: a copy of `build/handoff` in plain `sta`, every path from an input or to an output against sign-off's record within 0.5 ps | `scripts/handoff_check.sh` | `handoff_check/installation.sdc`, `handoff_check/budget.sdc` |
 
-On the layouts of B27 and T19 (`make signoff-checks` in the release
-run, commit ef10198, before the hand-off check existed):
+On the layouts of B31 and T26 (`make signoff-checks` in the run from an
+empty build, at commit 4f2fdf1):
 
 | Check | Result |
 |---|---|
@@ -217,11 +216,11 @@ run, commit ef10198, before the hand-off check existed):
 | scan shift, top | PASS, 8 chains, 24,352 flops through all four partitions |
 | four-state reset, RTL and both synthesized netlists | PASS, 3,774 cycles, no control output unknown after reset |
 | 64x256 | PASS, none in 6 netlists (synthesized, final and hand-off of both levels) |
-| physical | PASS: partition 53.5% (53% to 55%), SLVT 5.5% of cells; top SLVT 3.1%, outline, pin sides, channels 6.0 um, M7 one track in three free |
-| flat timing | PASS: func SS setup +15.5 ps, hold +20.7 ps; func FF hold +4.7 ps; shift SS setup +1,647.4 ps, shift FF hold +4.7 ps |
-| IR sum | PASS, 1.752% (top 1.571%, partition 0.181%, at most 3%) |
+| physical | PASS: partition 53.6% (53% to 55%), SLVT 5.7% of cells; top SLVT 3.0%, outline, pin sides, channels 6.0 um, M7 one track in three free |
+| flat timing | PASS: func SS setup +17.7 ps, hold +23.4 ps; func FF hold +6.3 ps; shift SS setup +1,716.8 ps, shift FF hold +6.3 ps |
+| IR sum | PASS, 1.756% (at most 3%) |
 | mutant proofs | PASS, 72 facts and cases proved: partition survivors 6, 93 and 106 and top survivor 11 (`scripts/mutant_equiv.py`, on the RTL), 6 and 93 for sequences with one reset at the start |
-| hand-off read alone | not in that run; PASS on the hand-off written from B27/T19 at commit 7dcb20b, 12 sessions, 0.000 ps from sign-off |
+| hand-off read alone | PASS, 12 sessions, port slacks within 0.000 ps of sign-off |
 
 Flat timing reads each mode's SDC unchanged. OpenSTA drops the rising
 edge of an ICG whose SE pin is held at 1 (the kit's Liberty gives the
@@ -232,28 +231,35 @@ reaches (none in all four runs).
 
 ## Open items and known weaknesses
 
-- The margins are thin: the partition's hold at FF is +5.6 ps and flat
-  hold at FF is +4.7 ps, 0.9 ps under the partition alone (1.2 to 1.6 ps
-  under it in earlier runs).
+- The partition's clock tree of B31 misses two of sign-off's clock items,
+  listed as pending: one rotator register hangs on a branch net of its
+  gated clock, 25 um from the branch buffer (84.8 ps of clock slew at TT,
+  limit 60), and the east output registers out_sob, out_skip and
+  out_stuff share a leaf that stands 50 um from its branch buffer (port
+  register skew 46.2 ps at SS, limit 45.45). Both come from the tree that
+  was built for B31's new synthesis and placement; the RTL change touches
+  neither register (B27 had 35.2 ps of clock slew). A clock ECO on the routed database, with the top
+  built again on the new views, has not been written or run, so release
+  1.1 is not signed off.
+- The margins are thin: the partition's hold at FF is +6.4 ps and flat
+  hold at FF is +6.3 ps.
 - The routed branch to the partition clock pins does not keep the tree
   stage's estimate (41 to 46 ps faster in T13 and T15, 11 to 16 ps slower
-  in T14). The final budget report of T19 puts cfg into `u_band1` (396.0
-  of 360 ps) and reply_data into `u_band0` (218.9 of 200 ps) over their
-  partition budgets on its reference. In T24 the landing buffer and the
-  run along the channel add to the far partitions' inputs: feed into
-  `u_band1` 372.2 of 350 ps, into `u_band3` 369.2 of 350 ps, cfg into
-  `u_band1` 415.9 of 360 ps. Sign-off times each partition pin against the
-  setup of its own view (slack +343.2 ps at `u_band1/feed_x[20]`) and
-  passes; the budgets are the partition's single-number assumptions.
+  in T14). The final budget report of T26 puts the feed of `u_band1`
+  (401.8 of 350 ps) and of `u_band3` (408.6 of 350 ps), cfg into
+  `u_band1` (414.2 of 360 ps) and reply_data into `u_band0` (208.2 of
+  200 ps) over their partition budgets, counted from the mean register
+  latency of B31's views. Sign-off times each partition pin against the
+  setup of its own view and passes; the top's worst setup, +91.5 ps at
+  SS, is at `u_band1/cfg_addr[6]`. The budgets are the partition's
+  single-number assumptions.
 - Release 1.0 fails the slew limit that is now locked: eleven pins at the
   ends of the top's long M6 wires are over 320 ps at SS in T19 (up to
-  403.9 ps at `u_band1/feed_x[39]`, and the ports `band2_y[16]`,
-  `band2_y[3]`, `band0_y[47]` and `band0_y[16]`). The crossings of main
-  fix this (T24), but no release carries the fix yet.
-- The top of main has been built only on the partition views of release
-  1.0 (T24 on B27). The partition of main differs from release 1.0 only by
-  the slew limit in its SDC and has not been built since; both levels
-  come together first in the release run of 1.1.
+  403.9 ps at `u_band1/feed_x[39]`). The crossings of main fix this
+  (T26: 270.7 ps at worst), but no release carries the fix yet.
+- The top's bench model treats a table write while blocks flow as outside
+  what it models, so the read cycles of the tables that the specification
+  now gives are shown by a simulation outside the project's bench only.
 - The partition's output registers stand 59 to 86 um from their east pins
   (review item P4). Moved to the east edge (B29), they gained 17.8 ps on
   the outputs, and the reply path that they also load missed by 47.3 ps
