@@ -290,6 +290,135 @@ proc split_far_clock_sinks {reach_um} {
     return $split
 }
 
+# The tree root above a clock net: the first net upward whose driver is not a tree buffer or inverter
+# (a clock gate's output, or the clock port's net).
+proc clock_tree_root {net} {
+    while 1 {
+        set driver [driver_iterm $net]
+        if {$driver eq "NULL" || ![is_tree_cell [$driver getInst]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+# Register clock pins that the tree builder left on a branch net, one that also feeds tree buffers, move
+# to the nearest leaf of the same tree, so that they sit at the depth of the registers around them. In B31
+# the builder hung one rotator register on a branch of the rotator's gated clock, 30 um along that net's
+# wire from its buffer: 84.8 ps of clock slew at TT (at most 60), where the register's neighbours on the
+# leaf 4 um away had 20.
+proc hang_branch_registers {} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
+        set driver [driver_iterm $net]
+        if {$driver eq "NULL" || ![is_tree_cell [$driver getInst]] || [is_clock_leaf $net]} continue
+        set registers {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "INPUT" && [is_register_clock $iterm]} {
+                lappend registers $iterm
+            }
+        }
+        if {![llength $registers]} continue
+        set leaves {}
+        foreach candidate [tree_nets [clock_tree_root $net]] {
+            if {![is_clock_leaf $candidate]} continue
+            foreach sink [$candidate getITerms] {
+                if {[is_register_clock $sink]} {
+                    lappend leaves $candidate
+                    break
+                }
+            }
+        }
+        if {![llength $leaves]} {
+            error "clock: the tree of [$net getName] has no register leaf"
+        }
+        foreach iterm $registers {
+            lassign [iterm_center $iterm] x y
+            set best NULL
+            foreach leaf $leaves {
+                lassign [iterm_center [driver_iterm $leaf]] leaf_x leaf_y
+                set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+                if {$best eq "NULL" || $distance < $best_distance} {
+                    set best $leaf
+                    set best_distance $distance
+                }
+            }
+            $iterm disconnect
+            $iterm connect $best
+            puts [format "clock: %s moved from branch net %s to leaf %s, %.1f um from its buffer" \
+                [[$iterm getInst] getName] [$net getName] [$best getName] [microns $best_distance]]
+            incr moved
+        }
+    }
+    return $moved
+}
+
+# Tree buffers farther than reach_um (Manhattan) from their driver move to the nearest driver of the same
+# level within reach_um, a buffer of the same master fed from the same net (the builder's other branch, or
+# a copy that a split left), so that they keep their depth on a shorter wire. In B31 the builder fed leaf 13 of the register clock, which
+# clocks the east output registers, over a 53 um wire from its branch buffer, on a net of twelve loads
+# spread over 105 um: those registers came 46.2 ps after the port registers' mean at SS (at most 45.45),
+# while a copy of that branch buffer, fed from the same net, stood 20 um from the leaf.
+proc feed_far_buffers_from_siblings {reach_um} {
+    set block [ord::get_db_block]
+    set reach [dbu $reach_um]
+    set moves {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
+        set driver [driver_iterm $net]
+        if {$driver eq "NULL" || ![is_tree_cell [$driver getInst]]} continue
+        set driver_inst [$driver getInst]
+        set parent [[$driver_inst findITerm A] getNet]
+        if {$parent eq "NULL"} continue
+        set siblings {}
+        foreach iterm [$parent getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm getIoType] eq "INPUT" && $inst ne $driver_inst
+                    && [[$inst getMaster] getName] eq [[$driver_inst getMaster] getName]} {
+                set output [$inst findITerm Y]
+                if {[$output getNet] ne "NULL"} {
+                    lappend siblings $output
+                }
+            }
+        }
+        if {![llength $siblings]} continue
+        lassign [iterm_center $driver] driver_x driver_y
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT" || ![is_tree_cell [$iterm getInst]]} continue
+            # the tree builder's dummy loads drive nothing and stay
+            set output [[$iterm getInst] findITerm Y]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+            lassign [iterm_center $iterm] x y
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            if {$distance <= $reach} continue
+            set best NULL
+            foreach sibling $siblings {
+                lassign [iterm_center $sibling] sibling_x sibling_y
+                set sibling_distance [expr {abs($x - $sibling_x) + abs($y - $sibling_y)}]
+                if {$sibling_distance <= $reach && $sibling_distance < $distance
+                        && ($best eq "NULL" || $sibling_distance < $best_distance)} {
+                    set best $sibling
+                    set best_distance $sibling_distance
+                }
+            }
+            if {$best ne "NULL"} {
+                lappend moves [list $iterm $net [$best getNet] $distance $best_distance]
+            }
+        }
+    }
+    # moved after the search, so that each move is judged on the tree as the builder left it
+    foreach move $moves {
+        lassign $move iterm from to distance best_distance
+        $iterm disconnect
+        $iterm connect $to
+        puts [format "clock: %s moved from %s, %.1f um from its driver, to %s, %.1f um" \
+            [[$iterm getInst] getName] [$from getName] [microns $distance] [$to getName] [microns $best_distance]]
+    }
+    return [llength $moves]
+}
+
 proc driver_iterm {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm getIoType] eq "OUTPUT"} {

@@ -28,6 +28,8 @@ foreach line [attach_macro_clocks $detached] {
 split_straddling_clock_nets
 if {$::env(CLOCK_SINK_REACH) ne ""} {
     split_far_clock_sinks $::env(CLOCK_SINK_REACH)
+    feed_far_buffers_from_siblings $::env(CLOCK_SINK_REACH)
+    hang_branch_registers
 }
 report_cts
 
