@@ -62,10 +62,15 @@ foreach line [split $text \n] {
     lappend lines [string map $words $line]
 }
 set result [join $lines \n]
-foreach word {at_mean_arrival mean_clock_arrival clock_arrival source /opt/ "\{*\}\$"} {
+foreach word {at_mean_arrival mean_clock_arrival clock_arrival /opt/ "\{*\}\$"} {
     if {[string first $word $result] >= 0} {
         error "handoff_sdc: the stand-alone SDC still holds '$word'"
     }
+}
+# a source command, as a command only: the top's reference register at the fast corner of T27 is
+# u_block_buffer.g_feed[0].g_polarization[0].source[k], whose name holds the word
+if {[regexp -line {^\s*source\s} $result]} {
+    error "handoff_sdc: the stand-alone SDC still holds a source command"
 }
 set out [open $output w]
 puts $out $result
