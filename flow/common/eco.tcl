@@ -65,17 +65,27 @@ if {!$::env(ECO_REPAIR)} {
     exit
 }
 
-# every instance with its master and place, to find what the ECO touched
+# every instance with its master, place and the net on each pin, to find what the ECO touched
+proc instance_state {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    dict set before [$inst getName] [instance_state $inst]
 }
 
 global_route -start_incremental
 # no margin here: each new cell costs a detailed route, and a slew under its limit needs none
 repair_design
 hold_input_buffers 1
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning
+# No pin swaps: on T27 a swap of u_reset_sync._10_'s inputs counted as no change, the routed database
+# passed with its wires on the old pins, and sign-off found both nets open.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning -skip_pin_swap
 hold_input_buffers 0
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
@@ -104,16 +114,15 @@ foreach inst $held {
 }
 check_placement -verbose
 
-# cells that are new, resized or moved
+# cells that are new, resized, moved or connected anew
 set touched 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    if {![dict exists $before $name] || [dict get $before $name] ne [instance_state $inst]} {
         incr touched
     }
 }
-puts "eco: $touched instances new, resized or moved"
+puts "eco: $touched instances new, resized, moved or connected anew"
 
 # misses that repair cannot reach, such as slews on the top's held crossings, leave nothing to route
 if {$touched == 0} {
