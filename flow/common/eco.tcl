@@ -14,6 +14,17 @@ foreach scene [sta::scenes] {
 }
 set block [ord::get_db_block]
 
+# A database with nothing to route again passes on as the routed file itself. Written from this session
+# after repair, it lost wires that repair had taken apart and put back: on a copy of T27 the attempts of
+# repair_timing that it undid left net16545 and crossing272 open, with nothing judged changed.
+proc pass_routed_database {} {
+    global stage_dir
+    file copy -force $stage_dir/route.odb $stage_dir/eco.odb.tmp
+    # the copy keeps the routed file's date, which make would read as out of date
+    file mtime $stage_dir/eco.odb.tmp [clock seconds]
+    file rename -force $stage_dir/eco.odb.tmp $stage_dir/eco.odb
+}
+
 # output ports driven by logic rather than by a buffer
 proc unbuffered_outputs {block} {
     set found {}
@@ -56,12 +67,12 @@ puts "eco: [llength $misses] slacks under margin ([join $misses {, }]), $slews s
     [llength $ports] output ports without a buffer"
 if {[llength $misses] == 0 && $slews == 0 && [llength $ports] == 0} {
     puts "eco: nothing to mend, the routed database passes unchanged"
-    save_stage eco
+    pass_routed_database
     exit
 }
 if {!$::env(ECO_REPAIR)} {
     puts "eco: repair is off for this level, the routed database passes unchanged with these misses"
-    save_stage eco
+    pass_routed_database
     exit
 }
 
@@ -127,7 +138,7 @@ puts "eco: $touched instances new, resized, moved or connected anew"
 # misses that repair cannot reach, such as slews on the top's held crossings, leave nothing to route
 if {$touched == 0} {
     puts "eco: repair changed nothing, the routed database passes unchanged"
-    save_stage eco
+    pass_routed_database
     exit
 }
 
