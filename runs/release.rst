@@ -9,6 +9,154 @@ final views, writes the hand-off, signs off the top and runs the project's
 own checks. The only change in each clone is runs/signoff.csv, which
 ``--record`` writes. The latest run comes first.
 
+B32 and T27 (commits cd4ad98 and 1703108), toward release 1.1
+-------------------------------------------------------------
+
+A clean clone of commit cd4ad98 (the clock tree rules of dde1d83 and an
+empty signoff/pending, on top of everything that B31 and T26 carried) ran
+``make signoff SIGNOFF_FLAGS=--record HANDOFF_RUN=B32/T27`` from 22:27:51
+on 2026-12-23, with an empty build folder, on 15 cores. It built the partition from
+synthesis to its views, signed the partition off (SIGNOFF PASS) and built
+the top to GDS, and then stopped in the top's hand-off at 02:00: the
+guard of ``flow/common/handoff_sdc.tcl`` that no ``source`` is left in a
+stand-alone SDC matched the name of the top's reference register at the
+fast corner, ``u_block_buffer.g_feed[0].g_polarization[0].source[k]``. The
+own checks that followed ran without the top's sign-off and hand-off and
+were stopped. Commit 1703108 makes the guard look for a
+``source`` command instead of the word. The clone was advanced to it (the
+only local change, runs/signoff.csv from ``--record``, was kept) and
+``make signoff SIGNOFF_FLAGS=--record HANDOFF_RUN=B32/T27`` ran again in
+the same build folder from 02:10:38. No stage's inputs had changed, so it
+built nothing again: it signed off the partition again, wrote the
+hand-off, signed off the top and ran the own checks. Every figure below
+is from that second invocation, except the step times up to the top's
+GDS.
+
+=================================  ===========  ==============================
+Step                               Ended at     Time
+=================================  ===========  ==============================
+partition synthesis to placement   22:34        7 min
+partition tree, global route       22:49        15 min
+partition detailed route           23:52        63 min at 8 threads
+partition ECO                      00:48        56 min: 1 buffer and 3 hold
+                                                buffers, every net routed
+                                                from its guides
+partition finish, views            00:52        4 min
+partition sign-off                 01:08        17 min, PASS, beside the
+                                                top's build
+partition ``--release``            01:38        19 min, PASS
+top synthesis to global route      01:00        8 min
+top detailed route                 01:54        54 min at 8 threads
+top ECO                            01:55        1 min: a pin swap, judged
+                                                no change
+top finish                         01:57        2 min
+hand-off                           02:00        stopped by the guard
+partition sign-off, again          02:26        16 min, PASS (at 1703108)
+hand-off, again                    02:15        4 min, HANDOFF PASS
+top sign-off                       02:44        29 min, FAIL
+own checks                         03:00        16 min, 9 of 10 pass
+=================================  ===========  ==============================
+
+=========  ==============  =============================================
+Level      Verdict         Checks
+=========  ==============  =============================================
+tsa_band   SIGNOFF PASS    28 passed; frozen, antenna, rebuilt, levels,
+                           faults and record not applicable.
+                           ``signoff run --release`` (out
+                           build/signoff/tsa_band_release): SIGNOFF PASS,
+                           29 passed, record compared
+tsa_top    SIGNOFF FAIL    26 passed; routing, lvs and parasitics failed
+                           on two open nets; frozen, antenna, rebuilt,
+                           faults and record not applicable
+hand-off   HANDOFF PASS    32 files, the partition views the same as those
+                           the top was built on
+=========  ==============  =============================================
+
+The partition passes both clock items that B31 missed: the worst clock
+pin at TT is ``u_config.table_data[12]`` at 32.3 ps (at most 60), and the
+latest port register at SS is ``u_buffer.feed_active`` at 27.7 ps after
+the port registers' mean (at most 45.45). signoff/pending is empty.
+
+The top fails on two nets of its reset synchronizer:
+
+::
+
+    fail opens: 2 of 20419 signal nets open: net14748 (u_reset_sync._10_/A on M1 at 43.524 107.844 um does not reach input14748/Y), net18385 (u_reset_sync._10_/B on M1 at 43.335 107.847 um does not reach u_reset_sync._12_/A2)
+
+The top's ECO found +3.7 ps of setup at u_band1/rst_n in its own
+extraction (margin 5 ps) and repaired it by swapping the two inputs of
+``u_reset_sync._10_``. It compared instances by master, place and
+orientation only, judged that nothing had changed, and passed the routed
+database on with its wires on the old pins. The parasitics check found
+the same two nets without parasitics, and flat timing stopped on them.
+Commits c577280 and 07200d3 mend the ECO (no pin swaps in its setup
+repair, a pin's new net counts as a change, and a database with nothing
+to route again passes on as the routed file itself); on a copy of T27's
+routed database the mended ECO and the finishing stage give a top that
+passes sign-off's routing, lvs and parasitics checks
+(``runs/top_backend.rst``). The mend has not been through a run of its
+own from an empty build, so this run does not release 1.1.
+``signoff run --release`` of the top was not run, since it fails.
+
+The top's figures below were read with those two nets unannotated, in the
+reset synchronizer, whose worst path had +3.7 ps in the flow.
+
+==============================  =====================  =====================
+Figure                          tsa_band (B32)         tsa_top (T27)
+==============================  =====================  =====================
+setup slack, func SS            +14.1 ps               +50.1 ps
+hold slack, func FF             +5.4 ps                +6.8 ps
+setup slack, shift SS           +1,985.5 ps            +1,736.2 ps
+clock slew at TT, worst pin     32.3 ps (at most 60)   46.0 ps
+port register skew at SS        27.7 ps (at most       22.7 ps
+                                45.45)
+clock latency at SS             284.5 ps               427.7 ps
+worst data slew at SS           313.8 ps               271.8 ps, a crossing
+                                                       buffer input
+worst data slew, output port                           201.9 ps, band0_y[26]
+worst data slew, partition pin                         159.3 ps,
+                                                       u_band2/feed_y[37]
+IR drop                         0.189% (share 0.5%)    1.578% (share 2.5%)
+power at TT, workload           25.6 mW                139.0 mW
+die                             18,268 um²             92,924 um²
+                                (at most 18,300)       (at most 93,000)
+utilization                     53.7%
+placed cells                    45,529                 18,435
+synthesized cells               38,681                 10,905
+DRC                             0                      0
+line and branch coverage        98.7%, 98.9%           99.0%, 99.2%
+mutants, all and control        96.7%, 90%             93.3%, 95%
+bench, RTL and gatesim          68, 76, 2              68, 76, 2
+==============================  =====================  =====================
+
+The slews at the ports and partition pins are the worst slew_max over
+the top's 409 output ports and the 1,680 pins of the four partitions, in
+OpenSTA on sign-off's SS parasitics of T27.
+
+=================================  ======  ==================================================
+Own check                          Result  Figures
+=================================  ======  ==================================================
+scan shift, partition              PASS    4 chains, 5,552 flops
+scan shift, top                    PASS    8 chains, 24,352 flops
+four-state reset, RTL              PASS    3,774 cycles, no control output unknown
+four-state reset, netlists         PASS    the same on both synthesized netlists
+64x256                             PASS    none in 6 netlists
+flat timing                        FAIL    2 loaded drivers without parasitics
+                                           (input14748/Y, wire18385/Y) in all four
+                                           runs; with them unannotated, func SS setup
+                                           +15.5 ps, FF hold +4.7 ps, shift SS setup
+                                           +1,706.5 ps
+physical                           PASS    partition 53.7%, SLVT 6.2%; top SLVT 3.2%
+IR sum                             PASS    1.767% (at most 3%)
+mutant proofs                      PASS    72 facts and cases proved
+hand-off read alone                PASS    12 sessions, port slacks within 0.000 ps of
+                                           sign-off
+=================================  ======  ==================================================
+
+The budget report of T27 puts the feed of u_band1 (404.4 of 350 ps) and
+of u_band3 (401.3 of 350 ps), cfg into u_band1 (421.4 of 360 ps) and
+reply_data into u_band0 (204.3 of 200 ps) over their partition budgets.
+
 B31 and T26 (commits 5a0cc06 to 4f2fdf1), toward release 1.1
 -------------------------------------------------------------
 

@@ -80,3 +80,5 @@ T24,d511b06 (T19's synthesis on B27's final views; own build folder),tsa_top,fin
 B29,df5266c (B28's synthesis from its floorplan; main build folder),tsa_band,finish,-47.3,-596.2,4.6,0,0,6692,,54.0,"output registers between the east table pairs with the test-mode reset path cut in the flow; detailed route 67 min, ECO 3 cells resized and 2 hold buffers, all 46096 nets routed anew in 56 min to 0 violations; output group +82.2 ps (B27 +64.4); reply_valid to out_x[43] -47.3 ps at SS; region and cut taken out again (713cb19, c35e38c)"
 B31,4f2fdf1 (stages of 5a0cc06; clean clone; make signoff from an empty build),tsa_band,finish,7.0,0.0,6.4,0,0,6541,45281,53.6,"wrap flag mend; detailed route 60 min at 8 threads; ECO 1 hold buffer and every net routed from its guides in 62 min; sign-off FAIL on clocks (port skew 46.2 of 45.45 ps at SS on the east output registers, clock slew 84.8 of 60 ps at TT on one rotator register), both then pending: OPEN (27 checks passed)"
 T26,4f2fdf1 (stages of 5a0cc06 on B31's final views; clean clone; make signoff from an empty build),tsa_top,finish,91.5,0.0,7.3,0,0,2536,18359,,"T24's floorplan and crossings; detailed route 57 min at 8 threads to 0 violations; ECO had nothing to mend; worst slew 270.7 ps (landing buffer input), output ports 200.9 ps, partition pins 155.8 ps at SS; feed of u_band1 401.8 and u_band3 408.6 of 350 ps, cfg of u_band1 414.2 of 360 ps, reply_data of u_band0 208.2 of 200 ps; sign-off OPEN (28 passed, levels open on the partition's OPEN)"
+B32,cd4ad98 (clean clone; make signoff from an empty build; sign-off again at 1703108 in the same build),tsa_band,finish,14.1,0.0,5.4,0,0,6561,45529,53.7,"clock tree rules (far tree buffers to a nearer buffer of the same level, branch registers to the nearest leaf); global route +5.1 ps; detailed route 63 min at 8 threads; ECO 1 load-splitting buffer and 3 hold buffers, every net routed from its guides in 55 min; clock slew 32.3 ps at TT, port skew 27.7 ps at SS; sign-off PASS (28), --release PASS (29)"
+T27,cd4ad98 (on B32's final views; clean clone; make signoff from an empty build; hand-off and sign-off again at 1703108 in the same build),tsa_top,finish,50.1,0.0,6.8,0,0,2538,18435,,"global route +76.6 ps; detailed route 54 min at 8 threads; the ECO swapped the inputs of u_reset_sync._10_, judged it no change and passed the wires on to the old pins; sign-off FAIL on routing, lvs and parasitics (net14748 and net18385 open), 26 passed; figures read with those two nets unannotated; mended in c577280"

@@ -814,3 +814,72 @@ Sign-off of T26 passed 28 checks, electrical among them (0 pins over
 320 ps at SS, TT and FF in both modes), and left levels open, because the
 partition's own sign-off in the same build says OPEN (its clock items,
 ``runs/band_backend.rst``). The top's verdict is therefore SIGNOFF OPEN.
+
+The top on the partition of the new clock tree rules (run T27)
+--------------------------------------------------------------
+
+T27 is the top of commit cd4ad98, built on the final views of B32 in the
+run from an empty build folder (``runs/release.rst``); its own flow is
+that of T26. The views give a mean register latency 10 ps later than
+B31's at SS (budget report: 270.1 ps, T26 260.3 ps). Global route left
++76.6 ps of setup at SS (T26 +120.0 ps) and detailed routing took 54
+minutes at 8 threads to 0 violations. The ECO then read +3.7 ps of setup
+at ``u_band1/rst_n`` in its own extraction, under its margin of 5 ps:
+
+::
+
+    eco: 1 slacks under margin (slow setup 3.7 ps), 0 slews over the limit, 0 output ports without a buffer
+    [INFO RSZ-0043] Swapped pins on 1 instances.
+    eco: 0 instances new, resized or moved
+    eco: repair changed nothing, the routed database passes unchanged
+
+The swap exchanged the nets on the inputs A and B of
+``u_reset_sync._10_``. The ECO compared instances by master, place and
+orientation only, so it passed the routed database on with its wires on
+the old pins, and sign-off found both nets open (routing, lvs and
+parasitics failed; flat timing stopped on their missing parasitics).
+
+==================================  ===========  ===========
+Figure (sign-off, SS unless noted)  T26          T27
+==================================  ===========  ===========
+setup at SS                         +91.5 ps     +50.1 ps
+hold at FF                          +7.3 ps      +6.8 ps
+worst slew, any pin                 270.7 ps     271.8 ps
+worst slew, output port             200.9 ps     201.9 ps
+worst slew, partition pin           155.8 ps     159.3 ps
+clock slew at TT                    50.2 ps      46.0 ps
+feed into u_band1 (budget 350 ps)   401.8 ps     404.4 ps
+feed into u_band3 (budget 350 ps)   408.6 ps     401.3 ps
+cfg into u_band1 (budget 360 ps)    414.2 ps     421.4 ps
+reply_data into u_band0 (200 ps)    208.2 ps     204.3 ps
+==================================  ===========  ===========
+
+T27's timing figures were read with the two open nets unannotated.
+
+Commits c577280 and 07200d3 mend the ECO: its setup repair skips pin
+swaps, the comparison includes each instance's pin-to-net connections, so
+any new connection routes the nets anew, and a database with nothing to
+route again passes on as the routed file itself. On a copy of T27's
+routed database (extraction and ECO only, on the partition views of B32):
+
+::
+
+    with the swap allowed (c577280's comparison):
+    [INFO RSZ-0043] Swapped pins on 1 instances.
+    eco: 1 instances new, resized, moved or connected anew
+    eco: 20411 nets routed anew from their guides          (stopped here)
+
+    with the swap skipped (c577280):
+    eco: 0 instances new, resized, moved or connected anew
+    eco: repair changed nothing, the routed database passes unchanged
+
+With c577280 alone, the database written from the ECO's session after
+repair still had two nets open, other ones: sign-off's routing, lvs and
+parasitics checks on that copy (``signoff run --only``, after the
+finishing stage) found net16545 (``load_slew16545`` to
+``crossing_buffer272``) and crossing272 without their wires, on the path
+that repair had tried and undone. With 07200d3, the ECO passes
+``route.odb`` on as it is, and the same checks on the finished copy gave
+routing 6 of 6, lvs 7 of 7 and parasitics 3 of 3. No whole sign-off of
+the mended top and no run from an empty build with the mended ECO have
+been made; the mended script is read by the partition's ECO too.
