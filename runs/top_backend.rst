@@ -880,6 +880,24 @@ finishing stage) found net16545 (``load_slew16545`` to
 ``crossing_buffer272``) and crossing272 without their wires, on the path
 that repair had tried and undone. With 07200d3, the ECO passes
 ``route.odb`` on as it is, and the same checks on the finished copy gave
-routing 6 of 6, lvs 7 of 7 and parasitics 3 of 3. No whole sign-off of
-the mended top and no run from an empty build with the mended ECO have
-been made; the mended script is read by the partition's ECO too.
+routing 6 of 6, lvs 7 of 7 and parasitics 3 of 3. A whole sign-off of that copy followed in the same scratch build
+(``signoff run`` of the partition, on copies of B32's databases, beside
+``signoff run`` of the top, from 03:18 to 03:55): the partition gave
+SIGNOFF PASS (29 checks), and the top passed 28 checks, routing, lvs,
+parasitics, slack (setup +50.1 ps at SS), clocks, electrical and drc among
+them, and failed two:
+
+::
+
+    FAIL  levels       0 of 1 items passed
+            fail tsa_band: no run of its own has judged this GDS; see 'signoff help levels'
+    FAIL  record       18 of 20 items passed
+            fail power_mw: 36.444, recorded as 138.86 (within 2.78)
+            fail setup_slack_ns: 0.050099, recorded as 0.091486 (within 0.0182)
+
+The record compares with the figures that the scratch clone held (those
+of T26). Why levels did not accept the partition's run in the same folder,
+and why the top's power there reads 36.4 mW where T27's sign-off read
+139.0 mW, were not looked into. No run from an empty build with the
+mended ECO has been made; the mended script is read by the partition's
+ECO too.

@@ -240,9 +240,12 @@ reaches (none in all four runs).
   found net14748 and net18385 open. Commits c577280 and 07200d3 mend the
   ECO; a copy of T27's routed database run through the mended ECO and the
   finishing stage passes sign-off's routing, lvs and parasitics checks
-  (`runs/top_backend.rst`). No whole sign-off of the mended top and no run
-  from an empty build with the mended ECO have been made, and the mended
-  ECO script is read by the partition's ECO too.
+  (`runs/top_backend.rst`). A whole sign-off of that copy in a scratch
+  build passed 28 checks and failed levels (the partition's run beside it
+  was not accepted as judging its GDS) and record (against T26's figures,
+  with a power of 36.4 mW where T27 read 139.0 mW); neither cause was
+  looked into. No run from an empty build has carried the mended ECO,
+  whose script the partition's ECO reads too.
 - The margins are thin: the partition's hold at FF is +5.4 ps (B32) and
   flat hold at FF is +4.7 ps (T27, read with two nets unannotated).
 - The routed branch to the partition clock pins does not keep the tree
