@@ -130,13 +130,13 @@ Iteration  Violations
 Timing of the routed top, extracted by the flow and read on the final
 partition views (B11), not on the clock-tree views it was built with:
 
-=====================  ===========  ===========
-Check                  Global route Routed
-=====================  ===========  ===========
-setup, slow            +51.6 ps     -26.9 ps
-hold, fast             +10.0 ps     -2.6 ps
-slews over 150 ps      345          298
-=====================  ===========  ===========
+=====================  ============  ===========
+Check                  Global route  Routed
+=====================  ============  ===========
+setup, slow            +51.6 ps      -26.9 ps
+hold, fast             +10.0 ps      -2.6 ps
+slews over 150 ps      345           298
+=====================  ============  ===========
 
 The setup miss is the output port band0_x[23], from ``u_band0/out_x[23]``
 through an output buffer whose input wire detours after detailed routing
