@@ -6,9 +6,8 @@ memory release withdraws. Both buffers are therefore built on
 ``fakeram7_128x64``, and the coefficient tables stay on ``fakeram7_256x32``.
 The block buffer at the top and the band buffer in each partition keep the
 cycle latency of the 64x256 plan. The figures below compare the banking as
-built (run T26 with its partition B31, the run from an empty build of
-commit 4f2fdf1)
-with the 24 macros of the plan.
+built (run T28 with its partition B33, the run from an empty build of
+commit be53eff that releases 1.1) with the 24 macros of the plan.
 
 Macro shapes
 ------------
@@ -17,7 +16,7 @@ Sizes and pins are read from the kit's LEF as installed
 (``$FLOW_HOME/platforms/asap7/lef``). That folder still holds
 ``fakeram7_64x256.lef``. The run-time platform that ``make platform`` builds
 leaves the shape out, and no netlist of either level holds an instance of it
-(synthesized, final and hand-off netlists of runs T26 and B31, ``make
+(synthesized, final and hand-off netlists of runs T28 and B33, ``make
 check-64x256-all``).
 
 =================  ============  ======  =================  ========  ===========  =========
@@ -56,8 +55,8 @@ Level, 64x256 plan     Macros                       Count   Area um²  Signal pi
 block                  8 x 64x256, 16 x 256x32      24      18,066.7  5,368        51.2 mW
 =====================  ===========================  ======  ========  ===========  ========
 
-As built, the top holds 16 ``fakeram7_128x64`` (run T26) and each partition
-four ``fakeram7_128x64`` and four ``fakeram7_256x32`` (run B31). The counts
+As built, the top holds 16 ``fakeram7_128x64`` (run T28) and each partition
+four ``fakeram7_128x64`` and four ``fakeram7_256x32`` (run B33). The counts
 are those of the hand-off netlists.
 
 =====================  ===========================  ======  ========  ===========  ========
@@ -151,7 +150,7 @@ output register (bandN_*)         76            76
 ================================  ============  ========
 
 The testbench measures these figures. In the release run from an empty
-build of commit 4f2fdf1 (runs T26 and B31) its workload test printed the same lines on the
+build of commit be53eff (runs T28 and B33) its workload test printed the same lines on the
 RTL in sign-off's bench and, in sign-off's gatesim, on the final netlist
 of each level from four starting states::
 

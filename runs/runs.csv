@@ -82,3 +82,5 @@ B31,4f2fdf1 (stages of 5a0cc06; clean clone; make signoff from an empty build),t
 T26,4f2fdf1 (stages of 5a0cc06 on B31's final views; clean clone; make signoff from an empty build),tsa_top,finish,91.5,0.0,7.3,0,0,2536,18359,,"T24's floorplan and crossings; detailed route 57 min at 8 threads to 0 violations; ECO had nothing to mend; worst slew 270.7 ps (landing buffer input), output ports 200.9 ps, partition pins 155.8 ps at SS; feed of u_band1 401.8 and u_band3 408.6 of 350 ps, cfg of u_band1 414.2 of 360 ps, reply_data of u_band0 208.2 of 200 ps; sign-off OPEN (28 passed, levels open on the partition's OPEN)"
 B32,cd4ad98 (clean clone; make signoff from an empty build; sign-off again at 1703108 in the same build),tsa_band,finish,14.1,0.0,5.4,0,0,6561,45529,53.7,"clock tree rules (far tree buffers to a nearer buffer of the same level, branch registers to the nearest leaf); global route +5.1 ps; detailed route 63 min at 8 threads; ECO 1 load-splitting buffer and 3 hold buffers, every net routed from its guides in 55 min; clock slew 32.3 ps at TT, port skew 27.7 ps at SS; sign-off PASS (28), --release PASS (29)"
 T27,cd4ad98 (on B32's final views; clean clone; make signoff from an empty build; hand-off and sign-off again at 1703108 in the same build),tsa_top,finish,50.1,0.0,6.8,0,0,2538,18435,,"global route +76.6 ps; detailed route 54 min at 8 threads; the ECO swapped the inputs of u_reset_sync._10_, judged it no change and passed the wires on to the old pins; sign-off FAIL on routing, lvs and parasitics (net14748 and net18385 open), 26 passed; figures read with those two nets unannotated; mended in c577280"
+B33,be53eff (clean clone; make signoff from an empty build; release 1.1),tsa_band,finish,19.4,0.0,3.4,0,0,6459,44355,53.1,"same stage keys as B32, netlist numbered differently by synthesis; global route +9.3 ps; detailed route 80 min at 8 threads; ECO 1 slew buffer and 2 hold buffers, every net routed from its guides in 62 min; clock slew 35.1 ps at TT, port skew 36.7 ps at SS; sign-off PASS (28), --release PASS (29)"
+T28,be53eff (on B33's final views; clean clone; make signoff from an empty build; release 1.1),tsa_top,finish,59.6,0.0,3.7,0,0,2520,18182,,"global route +106.0 ps; detailed route 60 min at 8 threads; ECO nothing to mend, routed database passed on; sign-off PASS (29); worst slew 260.4 ps, output ports 202.2 ps, partition pins 162.6 ps; flat timing setup +20.5 ps, hold +2.6 ps"

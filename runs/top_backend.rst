@@ -901,3 +901,41 @@ and why the top's power there reads 36.4 mW where T27's sign-off read
 139.0 mW, were not looked into. No run from an empty build with the
 mended ECO has been made; the mended script is read by the partition's
 ECO too.
+
+The release run (run T28)
+-------------------------
+
+T28 is the top of the run from an empty build folder of commit be53eff
+that releases 1.1 (``runs/release.rst``), built on the final views of B33
+with the flow of T27 and the mended ECO. The views give a mean register
+latency of 252.2 ps at SS (budget report; T27 270.1 ps). Global route left
++106.0 ps of setup at SS, and detailed routing took 60 minutes at 8
+threads to 0 violations. The ECO found no slack under its margins and no
+slew over the limit, and passed the routed database on:
+
+::
+
+    eco: 0 slacks under margin (), 0 slews over the limit, 0 output ports without a buffer
+    eco: nothing to mend, the routed database passes unchanged
+
+==================================  ===========  ===========
+Figure (sign-off, SS unless noted)  T27          T28
+==================================  ===========  ===========
+setup at SS                         +50.1 ps     +59.6 ps
+hold at FF                          +6.8 ps      +3.7 ps
+worst slew, any pin                 271.8 ps     260.4 ps
+worst slew, output port             201.9 ps     202.2 ps
+worst slew, partition pin           159.3 ps     162.6 ps
+clock slew at TT                    46.0 ps      50.5 ps
+feed into u_band1 (budget 350 ps)   404.4 ps     376.4 ps
+feed into u_band3 (budget 350 ps)   401.3 ps     379.3 ps
+cfg into u_band1 (budget 360 ps)    421.4 ps     433.3 ps
+reply_data into u_band0 (200 ps)    204.3 ps     185.4 ps
+==================================  ===========  ===========
+
+T27's figures were read with its two open nets unannotated. T28 signs off
+with SIGNOFF PASS (29 checks). Its worst setup is at
+``u_band1/cfg_addr[5]``, and its worst hold at FF runs from ``bin_y[77]``
+to its input register. The port and partition pin slews are the worst
+slew_max in OpenSTA on sign-off's SS parasitics of T28.
+

@@ -16,7 +16,7 @@ shape.
 | Release | Commit | Runs | Verdicts | Date |
 |---|---|---|---|---|
 | 1.0 | ef10198 | B27 and T19, one `make signoff` from an empty build folder (3 h 44 min, `runs/release.rst`) | SIGNOFF PASS at `tsa_band` (28 checks) and `tsa_top` (29); `signoff run --release` PASS at both (29, 30); HANDOFF PASS; own checks 9 of 9 | 2026-12-22 |
-| 1.1 | not yet released | B32 and T27, one `make signoff` from an empty build folder of cd4ad98, stopped at the top's hand-off by a flow guard and run again at 1703108 in the same build folder, which rebuilt no stage (`runs/release.rst`) | SIGNOFF PASS at `tsa_band` (28 checks) and `signoff run --release` PASS (29); SIGNOFF FAIL at `tsa_top` (26 passed; routing, lvs and parasitics fail on two nets that the ECO left open); HANDOFF PASS; own checks 9 of 10 (flat timing fails on the same two nets) | |
+| 1.1 | be53eff | B33 and T28, one `make signoff` from an empty build folder (4 h 56 min, `runs/release.rst`) | SIGNOFF PASS at `tsa_band` (28 checks) and `tsa_top` (29); `signoff run --release` PASS at both (29, 30); HANDOFF PASS; own checks 10 of 10 | 2026-12-24 |
 
 The release record of 1.0 names a tag v1.0 on ef10198. That tag was made
 in the working copy of the release run and is not in this repository, so
@@ -26,13 +26,12 @@ Release 1.0 was signed off under the limits then locked. The limits now
 locked also hold every pin to 320 ps of slew, ports and partition pins
 included, and on the databases of release 1.0 the top's electrical check
 fails on eleven pins under them (up to 403.9 ps, `runs/top_backend.rst`).
-Run B32 and T27 passes that check (worst 271.8 ps) and the partition's
-clock items, but the top's routed database has two open nets, so 1.1 is
-not released yet.
+Release 1.1 passes that check (T28: worst 260.4 ps) and carries the mend
+of wrap flags that meet.
 
 ![tsa_top routed](doc/images/tsa_top_final.png)
 
-The routed top of run T27 drawn from its final database: the splitter
+The routed top of run T28 drawn from its final database: the splitter
 column on the west edge with its 16 SRAMs and its logic coloured by unit,
 the four partitions with their 6 um channels, and the crossing buffers in
 red at the west edges of the partitions and in the channel between the
@@ -40,9 +39,9 @@ partition columns.
 
 ## Changes since release 1.0
 
-Every change below is on main and went through the run from an empty
-build folder of B32 and T27, except the one the table says was taken out
-again and the ECO mends of c577280 and 07200d3, which came after it.
+Every change below is in release 1.1 and went through its run from an
+empty build folder, B33 and T28, except the one the table says was taken
+out again.
 
 | Change | Commits | Run | Result |
 |---|---|---|---|
@@ -54,45 +53,42 @@ again and the ECO mends of c577280 and 07200d3, which came after it.
 | a second wrap flag of the same kind waits for the next block that leaves the band, so every wrap leaves as one flag; wrap_meet tests at the top and at the partition's ports | 5a0cc06 | bench; B31 and T26 | both tests fail on the buffer of release 1.0 and pass; gatesim passes on both final netlists |
 | the specification's ERROR field, writes to read-only registers, the eight-word gap rule, rst_n pulses between edges, clock stops and the cycles in which the tables are read | fe4809b | | documents only |
 | final pictures drawn as floorplans; mutant proofs end on one PASS or FAIL line and leave out the RTL's own clocked assertions | 8931575, 889d0d1, a54ab2f | B31, T26 | |
-| clock tree rules: a tree buffer more than 40 um from its driver moves to the nearest buffer of the same level within 40 um, and a register on a branch net moves to the nearest leaf of its tree | dde1d83 | B32 (`runs/band_backend.rst`) | clock slew at TT 32.3 ps (B31 84.8 ps), port register skew at SS 27.7 ps (B31 46.2 ps); signoff/pending emptied (cd4ad98) |
-| hand-off SDC guard looks for a `source` command, not the word, which a register name of the top holds | 1703108 | T27 | HANDOFF PASS |
-| the ECO on the routed database skips pin swaps, counts a pin's new net as a change, and passes an unchanged database on as the routed file itself | c577280, 07200d3 | a copy of T27's routed database (`runs/top_backend.rst`) | routing, lvs and parasitics pass on the copy (`signoff run --only`); not yet through a run from an empty build |
+| clock tree rules: a tree buffer more than 40 um from its driver moves to the nearest buffer of the same level within 40 um, and a register on a branch net moves to the nearest leaf of its tree | dde1d83 | B32, B33 (`runs/band_backend.rst`) | clock slew at TT 32.3 ps in B32 and 35.1 ps in B33 (B31 84.8 ps), port register skew at SS 27.7 ps and 36.7 ps (B31 46.2 ps); signoff/pending emptied (cd4ad98) |
+| hand-off SDC guard looks for a `source` command, not the word, which a register name of the top holds | 1703108 | T27, T28 | HANDOFF PASS |
+| the ECO on the routed database skips pin swaps, counts a pin's new net as a change, and passes an unchanged database on as the routed file itself | c577280, 07200d3 | a copy of T27's routed database (`runs/top_backend.rst`) | routing, lvs and parasitics pass on the copy (`signoff run --only`); in T28 the top's ECO found nothing to mend and passed the routed database on; B33's ECO added 1 slew buffer and 2 hold buffers and routed every net again from its guides |
 
 ## Status
 
-Figures come from the run from an empty build folder of B32 and T27
-(stages of commit cd4ad98, hand-off, sign-off and own checks at 1703108
-in the same build), which `runs/signoff.csv` holds; the top's figures
-there come from a run that fails. The pictures and
-`doc/integration_figures.rst` come from the same run. The banking note's
-counts and bench lines are from B31 and T26.
+Figures come from the run from an empty build folder of B33 and T28
+(commit be53eff), the run of release 1.1, which `runs/signoff.csv`
+holds. The pictures, `doc/integration_figures.rst` and the banking note's
+counts come from the same run.
 
 | Level | Run | Verdict |
 |---|---|---|
-| tsa_band | B32 (empty build) | SIGNOFF PASS, 28 checks; `signoff run --release` PASS, 29 checks |
-| tsa_top | T27 on B32 (empty build) | SIGNOFF FAIL, 26 checks passed; routing, lvs and parasitics fail on net14748 and net18385, two inputs of `u_reset_sync._10_` that the ECO swapped without routing them again |
-| hand-off | B32/T27 | HANDOFF PASS, 32 files with a manifest; the partition views the same files as those the top was built on |
-| own checks | B32 and T27 | 9 of 10 pass; flat timing fails on the two nets without parasitics (with them unannotated: setup +15.5 ps at SS, hold +4.7 ps at FF) |
+| tsa_band | B33 (empty build) | SIGNOFF PASS, 28 checks; `signoff run --release` PASS, 29 checks |
+| tsa_top | T28 on B33 (empty build) | SIGNOFF PASS, 29 checks; `signoff run --release` PASS, 30 checks |
+| hand-off | B33/T28 | HANDOFF PASS, 32 files with a manifest; the partition views the same files as those the top was built on |
+| own checks | B33 and T28 | 10 of 10 pass |
 
-| Figure | tsa_band (B32) | tsa_top (T27) |
+| Figure | tsa_band (B33) | tsa_top (T28) |
 |---|---|---|
-| setup, func SS | +14.1 ps | +50.1 ps |
-| hold, func FF | +5.4 ps | +6.8 ps |
-| setup, shift SS | +1,985.5 ps | +1,736.2 ps |
-| worst data slew (at most 320) | 313.8 ps at SS | 271.8 ps at SS, at a crossing buffer input; output ports 201.9 ps, partition pins 159.3 ps |
-| clock slew at TT (at most 60) | 32.3 ps | 46.0 ps |
-| port register skew at SS (at most 45.45) | 27.7 ps | 22.7 ps |
-| clock latency at SS | 284.5 ps | 427.7 ps |
-| IR drop | 0.189% (share 0.5%) | 1.578% (share 2.5%); sum 1.767% of 3% |
-| power at TT, workload | 25.6 mW | 139.0 mW |
-| die | 18,268 um² (at most 18,300), 53.7% | 92,924 um² (at most 93,000) |
-| placed cells | 45,529 | 18,435 |
+| setup, func SS | +19.4 ps | +59.6 ps |
+| hold, func FF | +3.4 ps | +3.7 ps |
+| setup, shift SS | +1,979.4 ps | +1,742.9 ps |
+| worst data slew (at most 320) | 317.2 ps at SS | 260.4 ps at SS, at a crossing buffer input; output ports 202.2 ps, partition pins 162.6 ps |
+| clock slew at TT (at most 60) | 35.1 ps | 50.5 ps |
+| port register skew at SS (at most 45.45) | 36.7 ps | 25.5 ps |
+| clock latency at SS | 266.6 ps | 406.5 ps |
+| IR drop | 0.185% (share 0.5%) | 1.800% (share 2.5%); sum 1.985% of 3% |
+| power at TT, workload | 25.5 mW | 138.2 mW |
+| die | 18,268 um² (at most 18,300), 53.1% | 92,924 um² (at most 93,000) |
+| placed cells | 44,355 | 18,182 |
 | synthesized cells | 38,681 | 10,905 |
 | DRC | 0 | 0 |
 | coverage, mutants | 98.7%, 98.9%; 96.7%, 90% | 99.0%, 99.2%; 93.3%, 95% |
 | bench (RTL and gatesim) | 68 cycles a block, latency 76 cycles (at most 88), loop 2 blocks | the same |
 
-The top's timing figures were read with the two open nets unannotated.
 signoff/pending is empty. The known weaknesses that sign-off does not
 judge are listed under "Open items and known weaknesses".
 
@@ -109,27 +105,27 @@ registered, run B19's table queue path), 5a0cc06 (wrap flags that meet).
 ## Targets and measured results
 
 Bench figures come from every CI run and from sign-off's gatesim on the
-final netlists of B32 and T27. Layout figures come from the same run.
+final netlists of B33 and T28. Layout figures come from the same run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core clock | 1.1 GHz at SS, 0.63 V, 100 C | 909 ps in every SDC | |
-| throughput | one block per polarization every 68 cycles | 68 cycles (bench_block_cycles) | bench on the RTL; gatesim on the final netlists of B32 and T27 |
-| latency at zero delay | at most 88 cycles | 76 cycles (bench_latency_cycles) | bench on the RTL; gatesim on the final netlists of B32 and T27 |
-| loop delay | error of block n used by block n+2 at the latest | 2 blocks (bench_loop_blocks) | bench on the RTL; gatesim on the final netlists of B32 and T27 |
+| throughput | one block per polarization every 68 cycles | 68 cycles (bench_block_cycles) | bench on the RTL; gatesim on the final netlists of B33 and T28 |
+| latency at zero delay | at most 88 cycles | 76 cycles (bench_latency_cycles) | bench on the RTL; gatesim on the final netlists of B33 and T28 |
+| loop delay | error of block n used by block n+2 at the latest | 2 blocks (bench_loop_blocks) | bench on the RTL; gatesim on the final netlists of B33 and T28 |
 | loop after a delay wrap | one skip or stuff per sample of drift | 1, 1, 2 and 2 flags for drifts of +1, -1, +2 and -2 samples (wrap_track); one flag for each wrap where flags meet after an empty slot (wrap_meet) | bench |
-| no 64x256 instance | none in any netlist | none in the synthesized, final and hand-off netlists of both levels | CI, B32/T27 own checks |
-| partition setup and hold slack | 0 at SS and FF after routing | setup +14.1 ps at SS, hold +5.4 ps at FF | B32 sign-off |
-| top setup and hold slack | 0 after routing | setup +50.1 ps at SS, hold +6.8 ps at FF, shift setup +1,736.2 ps, with two nets open | T27 sign-off (FAIL) |
-| flat setup and hold slack | 0 after routing | FAIL: two drivers without parasitics; with them unannotated, setup +15.5 ps at SS, hold +4.7 ps at FF (func and shift) | make check-flat-sta on B32 and T27 |
-| slew | at most 320 ps (cells' limit, sign-off) | partition 313.8 ps; top 271.8 ps, output ports 201.9 ps, partition pins 159.3 ps | B32 and T27 sign-off |
-| clock slew | at most 60 ps at TT (sign-off) | partition 32.3 ps, top 46.0 ps | B32 and T27 sign-off |
-| partition cells | about 27,000 (estimate) | 38,681 synthesized, 45,529 placed with taps and repair | B32 |
-| SLVT share | at most 25% of cells | 6.2% of the partition's cells, 3.2% of the top's | B32 and T27, make check-physical |
-| partition utilization | 54% on the final layout (53% to 55%) | 53.7%, core 173.124 x 102.060 um, die 18,268 um² (at most 18,300) | B32 |
-| outline | about twice as wide as tall, die at most 93,000 um² | die 428.598 x 216.810 um (1.98, 92,924 um²), channels 6.0 um | T27 |
-| IR drop | 3% per rail (2.5% top, 0.5% partition) | top 1.578%, partition 0.189%, sum 1.767% | B32 and T27 sign-off, make check-ir-sum |
-| power | | 139.0 mW for the block, 25.6 mW per partition (TT, workload) | B32 and T27 sign-off |
+| no 64x256 instance | none in any netlist | none in the synthesized, final and hand-off netlists of both levels | CI, B33/T28 own checks |
+| partition setup and hold slack | 0 at SS and FF after routing | setup +19.4 ps at SS, hold +3.4 ps at FF | B33 sign-off |
+| top setup and hold slack | 0 after routing | setup +59.6 ps at SS, hold +3.7 ps at FF, shift setup +1,742.9 ps | T28 sign-off |
+| flat setup and hold slack | 0 after routing | setup +20.5 ps at SS, hold +2.6 ps at FF (func and shift) | make check-flat-sta on B33 and T28 |
+| slew | at most 320 ps (cells' limit, sign-off) | partition 317.2 ps; top 260.4 ps, output ports 202.2 ps, partition pins 162.6 ps | B33 and T28 sign-off |
+| clock slew | at most 60 ps at TT (sign-off) | partition 35.1 ps, top 50.5 ps | B33 and T28 sign-off |
+| partition cells | about 27,000 (estimate) | 38,681 synthesized, 44,355 placed with taps and repair | B33 |
+| SLVT share | at most 25% of cells | 4.9% of the partition's cells, 2.9% of the top's | B33 and T28, make check-physical |
+| partition utilization | 54% on the final layout (53% to 55%) | 53.1%, core 173.124 x 102.060 um, die 18,268 um² (at most 18,300) | B33 |
+| outline | about twice as wide as tall, die at most 93,000 um² | die 428.598 x 216.810 um (1.98, 92,924 um²), channels 6.0 um | T28 |
+| IR drop | 3% per rail (2.5% top, 0.5% partition) | top 1.800%, partition 0.185%, sum 1.985% | B33 and T28 sign-off, make check-ir-sum |
+| power | | 138.2 mW for the block, 25.5 mW per partition (TT, workload) | B33 and T28 sign-off |
 | SRAM macros | 24 in the 64x256 plan | 48 (16 at the top, 8 per partition) | |
 
 The partition is larger than the plan's estimate of 27,000 cells, so its
@@ -139,7 +135,7 @@ one routed (runs B12 to B17 in `runs/band_backend.rst`).
 
 ![tsa_band routed](doc/images/tsa_band_final.png)
 
-The routed partition of run B32: band buffer SRAM pairs in the west
+The routed partition of run B33: band buffer SRAM pairs in the west
 corners and table pairs in the east corners, each pair facing a logic
 channel.
 
@@ -210,8 +206,8 @@ cannot run, and is seen to fail on its bad input in `tests/cases/` by
 | mutant survivors proved equivalent on the RTL | `scripts/mutant_equiv.py` | `mutant_equiv_bad.json`, a missing case file |
 | hand-off read alone: a copy of `build/handoff` in plain `sta`, every path from an input or to an output against sign-off's record within 0.5 ps | `scripts/handoff_check.sh` | `handoff_check/installation.sdc`, `handoff_check/budget.sdc` |
 
-On the layouts of B32 and T27 (`make signoff-checks` in the run from an
-empty build, at commit 1703108):
+On the layouts of B33 and T28 (`make signoff-checks` in the run from an
+empty build of commit be53eff):
 
 | Check | Result |
 |---|---|
@@ -219,9 +215,9 @@ empty build, at commit 1703108):
 | scan shift, top | PASS, 8 chains, 24,352 flops through all four partitions |
 | four-state reset, RTL and both synthesized netlists | PASS, 3,774 cycles, no control output unknown after reset |
 | 64x256 | PASS, none in 6 netlists (synthesized, final and hand-off of both levels) |
-| physical | PASS: partition 53.7% (53% to 55%), SLVT 6.2% of cells; top SLVT 3.2%, outline, pin sides, channels 6.0 um, M7 one track in three free |
-| flat timing | FAIL: input14748/Y and wire18385/Y drive loads without parasitics (the two open nets); with them unannotated, func SS setup +15.5 ps, hold +24.2 ps; func FF hold +4.7 ps; shift SS setup +1,706.5 ps, shift FF hold +4.7 ps |
-| IR sum | PASS, 1.767% (at most 3%) |
+| physical | PASS: partition 53.1% (53% to 55%), SLVT 4.9% of cells; top SLVT 2.9%, outline, pin sides, channels 6.0 um, M7 one track in three free |
+| flat timing | PASS: func SS setup +20.5 ps, hold +18.0 ps; func FF hold +2.6 ps, at a table SRAM's write data in `u_band0`; shift SS setup +1,701.2 ps, shift FF hold +2.6 ps; no endpoint unconstrained, no register clock pin unclocked |
+| IR sum | PASS, 1.985% (at most 3%) |
 | mutant proofs | PASS, 72 facts and cases proved: partition survivors 6, 93 and 106 and top survivor 11 (`scripts/mutant_equiv.py`, on the RTL), 6 and 93 for sequences with one reset at the start |
 | hand-off read alone | PASS, 12 sessions, port slacks within 0.000 ps of sign-off |
 
@@ -234,34 +230,27 @@ reaches (none in all four runs).
 
 ## Open items and known weaknesses
 
-- Release 1.1 is not signed off. The top's ECO in T27 swapped the two
-  inputs of `u_reset_sync._10_` for 5 ps of setup, judged the database
-  unchanged and passed it on with the wires on the old pins; sign-off
-  found net14748 and net18385 open. Commits c577280 and 07200d3 mend the
-  ECO; a copy of T27's routed database run through the mended ECO and the
-  finishing stage passes sign-off's routing, lvs and parasitics checks
-  (`runs/top_backend.rst`). A whole sign-off of that copy in a scratch
-  build passed 28 checks and failed levels (the partition's run beside it
-  was not accepted as judging its GDS) and record (against T26's figures,
-  with a power of 36.4 mW where T27 read 139.0 mW); neither cause was
-  looked into. No run from an empty build has carried the mended ECO,
-  whose script the partition's ECO reads too.
-- The margins are thin: the partition's hold at FF is +5.4 ps (B32) and
-  flat hold at FF is +4.7 ps (T27, read with two nets unannotated).
+- The margins are thin: the partition's hold at FF is +3.4 ps (B33), the
+  top's +3.7 ps (T28), and flat hold at FF is +2.6 ps, at the same table
+  SRAM write data path as the partition's worst, read across the
+  hierarchy.
+- The flow does not repeat exactly from an empty build: B33's stage keys
+  equal B32's, but Yosys numbered some internal nets of the synthesized
+  netlist differently, and placement and every later stage differ from
+  B32's (`runs/release.rst`).
 - The routed branch to the partition clock pins does not keep the tree
   stage's estimate (41 to 46 ps faster in T13 and T15, 11 to 16 ps slower
-  in T14). The final budget report of T27 puts the feed of `u_band1`
-  (404.4 of 350 ps) and of `u_band3` (401.3 of 350 ps), cfg into
-  `u_band1` (421.4 of 360 ps) and reply_data into `u_band0` (204.3 of
-  200 ps) over their partition budgets, counted from the mean register
-  latency of B32's views. Sign-off times each partition pin against the
-  setup of its own view and passes; the top's worst setup, +50.1 ps at
-  SS, is at `u_band1/cfg_addr[5]`. The budgets are the partition's
-  single-number assumptions.
+  in T14). The final budget report of T28 puts the feed of `u_band1`
+  (376.4 of 350 ps) and of `u_band3` (379.3 of 350 ps) and cfg into
+  `u_band1` (433.3 of 360 ps) over their partition budgets, counted from
+  the mean register latency of B33's views. Sign-off times each partition
+  pin against the setup of its own view and passes; the top's worst
+  setup, +59.6 ps at SS, is at `u_band1/cfg_addr[5]`. The budgets are the
+  partition's single-number assumptions.
 - Release 1.0 fails the slew limit that is now locked: eleven pins at the
   ends of the top's long M6 wires are over 320 ps at SS in T19 (up to
-  403.9 ps at `u_band1/feed_x[39]`). The crossings of main fix this
-  (T27: 271.8 ps at worst), but no release carries the fix yet.
+  403.9 ps at `u_band1/feed_x[39]`). Release 1.1 carries the fix (T28:
+  260.4 ps at worst).
 - The top's bench model treats a table write while blocks flow as outside
   what it models, so the read cycles of the tables that the specification
   now gives are shown by a simulation outside the project's bench only.
