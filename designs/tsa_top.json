@@ -50,7 +50,7 @@
       "+test=replies",
       "+test=settings",
       "+test=delay_switch,delay_one_settings",
-      "+test=spacing",
+      "+test=spacing,wrap_enable",
       "+test=gain_sat,wrap_track",
       "+test=unloaded,wrap_hold,wrap_meet",
       "+test=errors,restart",

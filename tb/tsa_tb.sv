@@ -301,10 +301,11 @@ module tsa_tb;
       end
     endfunction
 
-    // small random bins and one strong pair at first and first + 1. the upper
-    // bin is a quarter turn from the lower one, so direction sets the sign of
-    // the error whatever the rotation.
-    function void pair_band(tsa_block data, int b, int first, int direction);
+    // small random bins and one strong pair at first and first + spacing. the
+    // upper bin is a quarter turn from the lower one, so direction sets the sign
+    // of the error. a rotation turns the pair product only by the phase ramp over
+    // the spacing, which at spacing 1 leaves that sign.
+    function void pair_band(tsa_block data, int b, int first, int direction, int spacing = 1);
       logic [15:0] small_i;
       logic [15:0] small_q;
       for (int k = 0; k < 128; k++) begin
@@ -314,9 +315,9 @@ module tsa_tb;
         data.y[128*b + k] = {small_q, small_i};
       end
       data.x[128*b + first] = {16'h7000, 16'h0000};
-      data.x[128*b + first + 1] = direction > 0 ? {16'h0000, 16'h9000} : {16'h0000, 16'h7000};
+      data.x[128*b + first + spacing] = direction > 0 ? {16'h0000, 16'h9000} : {16'h0000, 16'h7000};
       data.y[128*b + first] = {16'h0000, 16'h7000};
-      data.y[128*b + first + 1] = direction > 0 ? {16'h7000, 16'h0000} : {16'h9000, 16'h0000};
+      data.y[128*b + first + spacing] = direction > 0 ? {16'h7000, 16'h0000} : {16'h9000, 16'h0000};
     endfunction
 
     // configuration tasks
@@ -1682,6 +1683,48 @@ module tsa_tb;
       finish_run();
     endtask
 
+    // loop_enable at 0 sets the wrap count to zero with D, so the first update after the loop is enabled
+    // again turns its pair sum back by no wrap. Each band has one strong pair at pair spacing s and no
+    // gain shift, so the loop wraps at nearly every update and the count is not zero when the loop goes
+    // off; s times that count is far from a whole turn. The loop is off for slot 5 in band 0, slots 5
+    // and 6 in band 1, slot 8 in band 2 and slots 4 to 6 in band 3, and ERROR of every band is read in
+    // every slot.
+    task test_wrap_enable();
+      int spacing[4] = '{64, 100, 48, 127};
+      int first[4] = '{10, 20, 40, 0};
+      int off_first[4] = '{5, 5, 8, 4};
+      int off_last[4] = '{5, 6, 8, 6};
+      tsa_block data;
+
+      noise = 1'b0;
+      start_run();
+      for (int b = 0; b < 4; b++)
+        load_table(b, 0, 255);
+      for (int b = 0; b < 4; b++)
+        configure(b, 1, 0, 0, 0, detector_word(first[b], spacing[b], 1), loop_gain_word(0, 31), 1000);
+      flush_host();
+
+      for (int n = 0; n < 16; n++) begin
+        data = random_block();
+        for (int b = 0; b < 4; b++)
+          pair_band(data, b, first[b], b % 2 == 0 ? 1 : -1, spacing[b]);
+        send_words(data);
+        // a write after slot n's words takes effect from slot n + 1
+        for (int b = 0; b < 4; b++) begin
+          if (n + 1 == off_first[b])
+            put_write(b, BAND_CONTROL, 0);
+          if (n == off_last[b])
+            put_write(b, BAND_CONTROL, 1);
+        end
+        for (int b = 0; b < 4; b++)
+          put_read(b, BAND_ERROR);
+        gap(8);
+      end
+      gap(150);
+      read_all();
+      finish_run();
+    endtask
+
     // in test_mode a one-cycle pulse clears the output registers at once and the rest of each partition
     // one cycle later, so every band still emits the word that was due in the second cycle after the
     // pulse. the bench takes that word from the model before the pulse clears it.
@@ -1827,6 +1870,7 @@ module tsa_tb;
         "delay_one_settings": test_delay_one_settings();
         "wrap_hold": test_wrap_hold();
         "wrap_meet": test_wrap_meet();
+        "wrap_enable": test_wrap_enable();
         "reset_test_mode": test_reset_test_mode();
         default: begin
           $display("BENCH FAIL unknown run %s", test_name);

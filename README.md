@@ -57,6 +57,18 @@ out again.
 | hand-off SDC guard looks for a `source` command, not the word, which a register name of the top holds | 1703108 | T27, T28 | HANDOFF PASS |
 | the ECO on the routed database skips pin swaps, counts a pin's new net as a change, and passes an unchanged database on as the routed file itself | c577280, 07200d3 | a copy of T27's routed database (`runs/top_backend.rst`) | routing, lvs and parasitics pass on the copy (`signoff run --only`); in T28 the top's ECO found nothing to mend and passed the routed database on; B33's ECO added 1 slew buffer and 2 hold buffers and routed every net again from its guides |
 
+## Changes since release 1.1
+
+These change the bench only. The RTL, the scripts and the figures of
+release 1.1 are unchanged.
+
+| Change | Run | Result |
+|---|---|---|
+| bench run wrap_enable, chained after spacing (`+test=spacing,wrap_enable`): the loop wraps at nearly every update with pair spacings of 64, 100, 48 and 127, loop_enable goes to 0 for one to three slots in each band, and ERROR of every band is read in every slot, so that the first update after the loop is enabled again shows that loop_enable at 0 set the wrap count to zero (Santolina-TSA interface, Loop filter) | bench on the RTL (`signoff run --only lock,design,bench,coverage,mutants` at both levels) | passes on the RTL; fails on the RTL without the clear of the wrap count that the next slot of the same half uses (`rtl/tsa_band_loop.sv`, the `!update_enable` branch), first at the ERROR replies at the top's ports and then at the band outputs; each band's case also fails when it alone turns the loop off (wrap_enable run on its own, seed 1); coverage and mutant figures unchanged (98.7%, 98.9%, 96.7%, 90% at the partition; 99.0%, 99.2%, 93.3%, 95% at the top) |
+
+wrap_enable has run on the RTL only: the gatesim runs of release 1.1 on
+the final netlists of B33 and T28 came before it.
+
 ## Status
 
 Figures come from the run from an empty build folder of B33 and T28
